@@ -1858,7 +1858,7 @@ module retx_slice_tb;
     check_counters();
   endtask
 
-  // clear a connection that holds nothing and wait until the slice is done
+  // clear a connection and wait until the slice is done
   task automatic clear_quiet(int c);
     ahb_request request;
     logic [31:0] status;
@@ -2031,6 +2031,40 @@ module retx_slice_tb;
   // ---------------------------------------------------------------------------------------------
   // loss rules
 
+  // Every connection but the last sends a record and has it acknowledged, so it needs no more work
+  // from the loss detector. The last one's PTO must then fire on time while frames of connection 0
+  // keep evaluations waiting, since evaluations and expiries take turns.
+  task automatic expiry_beside_frames();
+    int last;
+    longint expiries;
+    longint deadline;
+    longint stop;
+    last = connections - 1;
+    for (int c = 0; c < last; c++)
+      directed_records.push_back('{rec: make_record(c, builder_next[c]++, 1), not_before: 0, rebuilt: 0});
+    while (directed_records.size() > 0 || offering)
+      step(1);
+    wait_units(4);
+    for (int c = 0; c < last; c++)
+      ack_span(c, builder_next[c] - 1, builder_next[c] - 1, 0);
+    settle(100);
+
+    // frames that acknowledge nothing new, one every 16 cycles, until well past the deadline
+    expiries = model.counters.pto_expiries;
+    send_records(last, 1, 1);
+    deadline = model.deadline_high[last];
+    stop = cycle + 8 * (deadline - now) + 2 * hot_limit;
+    while (model.counters.pto_expiries == expiries && cycle < stop) begin
+      ack_span(0, builder_next[0] - 1, builder_next[0] - 1, 0);
+      step(15);
+    end
+    if (model.counters.pto_expiries == expiries)
+      fail($sformatf("conn %0d: no PTO loss while frames of conn 0 came every 16 cycles", last));
+    else
+      note($sformatf("conn %0d: PTO loss %0d time units after its deadline, beside frames", last, now - deadline));
+    settle(100);
+  endtask
+
   task automatic run_loss();
     longint gaps[4];
     longint ranges[4];
@@ -2166,6 +2200,9 @@ module retx_slice_tb;
     rel_percent = 100;
     cc_percent = 100;
     settle(50);
+    drain(20000);
+
+    expiry_beside_frames();
     drain(20000);
     check_byte_sums();
     check_counters();
@@ -2382,6 +2419,34 @@ module retx_slice_tb;
     wait_beats();
   endtask
 
+  // A CLEAR written right after a record of an idle connection meets the PTO arming of that record.
+  // Whatever the phase, the cleared connection must come out with no deadline, so its next record
+  // loses its PTO on time. INITIAL_RTT is long during the clear, so that a deadline armed before
+  // the clear would be far too late for the record after it.
+  task automatic clear_beside_arming(int c);
+    for (int delay = 0; delay < 10; delay++) begin
+      longint expiries;
+      reg_write(12'h018, 32'd2000);
+      model.initial_rtt = 2000;
+      send_records(c, 1, 1);
+      step(delay);
+      clear_quiet(c);
+      reg_write(12'h018, 32'd0);
+      model.initial_rtt = 0;
+
+      // the new record's PTO is one time unit; its descriptor waits for the next clear
+      rbd_percent = 0;
+      expiries = model.counters.pto_expiries;
+      send_records(c, 1, 1);
+      for (int i = 0; i < 400 && model.counters.pto_expiries == expiries; i++)
+        step(1);
+      if (model.counters.pto_expiries == expiries)
+        fail($sformatf("conn %0d: no PTO loss after a clear %0d cycles behind a record", c, delay));
+      clear_quiet(c);
+      rbd_percent = 100;
+    end
+  endtask
+
   task automatic run_rebuild();
     longint data;
     logic [31:0] status;
@@ -2505,7 +2570,13 @@ module retx_slice_tb;
     ack_span(30, 0, 5, 1);
     settle(20);
     check_rtt(30);
+    drain(30000);
 
+    // one connection in four, to keep the run short
+    configure(0, 1, 0);
+    for (int c = 1; c < connections; c += 4)
+      clear_beside_arming(c);
+    configure(40, 4, 8);
     drain(30000);
     check_byte_sums();
     check_counters();
