@@ -53,7 +53,9 @@ others (``FLOW_WORK=build/flow_route`` on make's command line moves them all).
      - 350 ps and 80 ps at SS; slew only where the SDC sets a clock-path
        limit
      - the placed database of an earlier run, which has no tree:
-       ``FAIL SS func insertion 8748.5 ps over 350``
+       ``FAIL SS func insertion 8748.5 ps over 350``; a SPEF whose trunk
+       nets were named as their buffers, so that the reader dropped their
+       wires: ``cannot run: 1366 tree drivers without full parasitics``
    * - ``cell_mix.py``
      - SLVT cells over all logic cells of ``6_final.v`` (taps, fill, decap and
        SRAMs left out), and flops whose clock traces back through buffers

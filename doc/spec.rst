@@ -1136,12 +1136,17 @@ drop limit is 3% of the supply per rail at the typical corner (21 mV at
 Clock trees
 ===========
 
-The core-clock tree enters at the middle of the north edge. SRAM clock pins
-are taken off the net before clock-tree synthesis and hung on the register tree
-afterwards. Clock wires are estimated on M5 and above. The tree is built for
-at most 350 ps of insertion and 80 ps of skew at the slow corner, with the clock
-gates in it. A tree of this size reaches about 300 ps, which leaves room for
-one ICG level of about 50 ps. The fabric tree is small and separate.
+The core-clock tree enters at the middle of the north edge and is built by the
+flow's own script rather than the tree builder. Every flop and SRAM clock pin
+sits behind exactly one leaf driver: a clock gate for gated flops, a buffer for
+each group of ungated flops and one beside each SRAM. A clock gate drives at
+most 16 flops within 25 um, and copies of it (same clock, enable and test
+enable) drive the rest of its flops. A balanced trunk from a root buffer under
+the clock pin splits the leaf drivers into parts of equal count, so every leaf
+driver sits at the same depth. Clock wires are estimated on M5 and M6, where
+they route. The tree is built for at most 350 ps of insertion and 80 ps of skew
+at the slow corner. The fabric tree is small and separate, built by the tree
+builder.
 
 Sizes and margins
 =================

@@ -64,29 +64,38 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Setup repair after detailed placement: sizing, VT swap and buffering on placement parasitics
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export RETX_SCAN_ORDER = $(WORK_HOME)/scan_chains.txt
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-# The tree is SLVT BUFx12 and BUFx24 on wires estimated on M5, with the clock gates balanced in it,
-# aimed at 350 ps of insertion and 80 ps of skew at the slow corner. Repair timing follows in
-# POST_CTS_TCL, once the SDC has measured the built tree.
+# The core clock gets a tree of our own (cts_setup.tcl): a root buffer under the
+# clock pin, a trunk that halves the sinks twice and then quarters them, cluster buffers, and one
+# leaf driver (a clock gate, or a buffer for ungated flops and each SRAM) in front of every flop.
+# Every flop sits at the same depth. The tree builder then builds only the fabric clock. Repair
+# timing follows in POST_CTS_TCL, once the SDC has measured the built tree.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Each clock gate drives flops within this half-perimeter (um), copies of the gate the rest.
-export RETX_GATE_SPAN = 40
+# Each clock gate drives at most RETX_GATE_FLOPS flops within RETX_GATE_SPAN um (half-perimeter),
+# copies of the gate the rest. Ungated flops are grouped the same way behind RETX_LEAF_DRIVER.
+export RETX_GATE_SPAN = 25
+export RETX_GATE_FLOPS = 16
+export RETX_GATE_CELL = ICGx4_ASAP7_75t_SL
+export RETX_LEAF_DRIVER = BUFx4f_ASAP7_75t_SL
+export RETX_SRAM_DRIVER = BUFx12f_ASAP7_75t_SL
+export RETX_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export RETX_TRUNK_HALVES = 2
+export RETX_CLUSTER_SIZE = 16
 # repair_timing after the tree can stop with ODB-0445 on the tree's non-default rules, so the tree has none.
-# Leaf clusters of 30 sinks over 60 um cost about 80 ps in the leaf buffer and its wire, so the
-# clusters are kept to 16 sinks within 25 um.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 	-buf_list "BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL" -root_buf BUFx24_ASAP7_75t_SL \
 	-sink_clustering_size 16 -sink_clustering_max_diameter 25 -distance_between_buffers 80
-# Setup repair covers the worst 5% of failing endpoints. Where the RTL misses the period by half, it
-# only moves the total after its first few minutes, so it runs only with RETX_CTS_SETUP_REPAIR = 1.
-# Hold repair always runs.
+# Setup repair, at placement and after the tree, covers the worst 5% of failing endpoints, without
+# gate cloning. RETX_CTS_SETUP_REPAIR = 0 leaves it out after the tree. Hold repair always runs.
 export TNS_END_PERCENT = 5
-export RETX_CTS_SETUP_REPAIR ?= 0
+export RETX_CTS_SETUP_REPAIR ?= 1
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl

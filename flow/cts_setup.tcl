@@ -1,50 +1,46 @@
-# Clock tree set-up: wire estimate on M5, SRAM clock pins off the net, clock gates at their flops
+# Core-clock tree of our own: clock gates at their flops, leaf drivers, balanced trunk from the clock pin
 set block [ord::get_db_block]
-
-# The platform estimates clock wires at 51 ohm/um, where M5 has 19.
-set_wire_rc -clock -layer M5
-
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of their
-# registers, so their clock pins leave the net here and join the register tree afterwards.
-set ::sram_clock_pins {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set clock_pin [$inst findITerm clk]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-        utl::error FLW 1001 "clock tree: SRAM [$inst getName] has no clock net"
-    }
-    lappend ::sram_clock_pins [list [$inst getName] [[$clock_pin getNet] getName]]
-    $clock_pin disconnect
-}
-utl::info FLW 1002 "clock tree: [llength $::sram_clock_pins] SRAM clock pins taken off their nets"
-
-# clock gates
 set dbu [$block getDbUnitsPerMicron]
 
-# The tree builder pads every branch to its slowest gated branch, and a gate whose flops spread
-# across the die (up to 250 um) took up to 256 ps from its clock pin to its last flop. So each gate
-# drives only flops within a half-perimeter of RETX_GATE_SPAN um, copies of it drive the rest, and
-# every gate stands at the centre of its own group.
-set span [expr {round($::env(RETX_GATE_SPAN) * $dbu)}]
-set smallest_group 8
+# The platform estimates clock wires at 51 ohm/um. Clocks route on M5 to M7 (route_layers.tcl), where
+# every horizontal wire is on M6 (12 ohm/um) and a vertical one on M5 (19 ohm/um) or M7.
+set_wire_rc -clock -layers {M5 M6}
 
-# Halve a list of {iterm x y} on its longer side until each part fits in the span.
-proc split_group {pins span smallest} {
+proc master {name} {
+    set found [[ord::get_db] findMaster $name]
+    if {$found eq "NULL"} { utl::error FLW 1011 "clock tree: no master $name" }
+    return $found
+}
+
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc place_at {inst x y} {
+    $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# Halve a list of {iterm x y} on its longer side until every part spans at most span and holds at
+# most count pins.
+proc split_group {pins span count} {
     set xs [lmap pin $pins { lindex $pin 1 }]
     set ys [lmap pin $pins { lindex $pin 2 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$width + $height <= $span || [llength $pins] < 2 * $smallest} {
+    if {[llength $pins] == 1 || ($width + $height <= $span && [llength $pins] <= $count)} {
         return [list $pins]
     }
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -integer -index $axis $pins]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_group [lrange $sorted 0 $half-1] $span $smallest] \
-        [split_group [lrange $sorted $half end] $span $smallest]]
+    return [concat [split_group [lrange $sorted 0 $half-1] $span $count] \
+        [split_group [lrange $sorted $half end] $span $count]]
 }
 
-proc group_centre {pins} {
+proc centre {pins} {
     set x 0
     set y 0
     foreach pin $pins {
@@ -54,39 +50,75 @@ proc group_centre {pins} {
     return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
 }
 
-# gates on the core clock
-set gates {}
-foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $iterm $x $y]
 }
 
+set root_net [[$block findBTerm core_clk] getNet]
+set gate_span [expr {round($::env(RETX_GATE_SPAN) * $dbu)}]
+set gate_flops $::env(RETX_GATE_FLOPS)
+
+# SRAM clock pins
+# Each SRAM clock pin (25 fF) gets a leaf driver of its own beside the pin, at the depth of the gates.
+set sram_master [master $::env(RETX_SRAM_DRIVER)]
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clock_pin [$inst findITerm clk]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] ne $root_net} {
+        utl::error FLW 1001 "clock tree: SRAM [$inst getName] is not on core_clk"
+    }
+    lassign [pin_location $clock_pin] iterm x y
+    set box [$inst getBBox]
+    set x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 2 * $dbu : [$box xMax] + 2 * $dbu}]
+    set driver [odb::dbInst_create $block $sram_master "[$inst getName]_clock_driver"]
+    set net [new_net "[$inst getName]_clock"]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$driver findITerm Y] connect $net
+    place_at $driver $x $y
+    lappend leaf_drivers [pin_location [$driver findITerm A]]
+}
+
+# clock gates and ungated flops on the core clock
+set gates {}
+set flops {}
+foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    } else {
+        lappend flops [pin_location $iterm]
+    }
+}
+
+# A gate whose flops spread across the die took up to 256 ps from its clock pin to its last flop.
+# So each gate drives only flops within RETX_GATE_SPAN um (half-perimeter) and at most
+# RETX_GATE_FLOPS of them, copies of it drive the rest, and every gate stands at the centre of its
+# own group and drives it directly.
+set gate_master [master $::env(RETX_GATE_CELL)]
 set copies 0
-set moved 0
 foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
     set pins {}
     foreach iterm [$gated_net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [$iterm getAvgXY] found x y
-        lappend pins [list $iterm $x $y]
+        if {[$iterm isInputSignal]} { lappend pins [pin_location $iterm] }
     }
     if {![llength $pins]} continue
-    set groups [split_group $pins $span $smallest_group]
+    $gate swapMaster $gate_master
+    set groups [split_group $pins $gate_span $gate_flops]
 
-    # the gate keeps the first group
-    lassign [group_centre [lindex $groups 0]] x y
-    $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
-    $gate setPlacementStatus PLACED
-    incr moved
+    lassign [centre [lindex $groups 0]] x y
+    place_at $gate $x $y
+    lappend leaf_drivers [pin_location [$gate findITerm CLK]]
 
     set index 0
     foreach group [lrange $groups 1 end] {
         incr index
-        set copy_name "[$gate getName]_copy$index"
-        set copy [odb::dbInst_create $block [$gate getMaster] $copy_name]
-        set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy$index"]
-        $copy_net setSigType CLOCK
+        set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$index"]
+        set copy_net [new_net "[$gated_net getName]_copy$index"]
         foreach port {CLK ENA SE} {
             [$copy findITerm $port] connect [[$gate findITerm $port] getNet]
         }
@@ -96,12 +128,147 @@ foreach gate $gates {
             $iterm disconnect
             $iterm connect $copy_net
         }
-        lassign [group_centre $group] x y
-        $copy setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
-        $copy setPlacementStatus PLACED
+        lassign [centre $group] x y
+        place_at $copy $x $y
+        lappend leaf_drivers [pin_location [$copy findITerm CLK]]
         incr copies
     }
 }
+utl::info FLW 1010 "clock gates: [llength $gates] placed at their flops, $copies copies added"
+
+# Ungated flops are grouped as the gated ones, each group behind a buffer in place of a gate, so
+# that every flop sits one driver below the trunk.
+set flop_master [master $::env(RETX_LEAF_DRIVER)]
+set index 0
+foreach group [split_group $flops $gate_span $gate_flops] {
+    incr index
+    set driver [odb::dbInst_create $block $flop_master "core_clk_leaf_driver_$index"]
+    set net [new_net "core_clk_leaf_$index"]
+    foreach pin $group {
+        set iterm [lindex $pin 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$driver findITerm Y] connect $net
+    lassign [centre $group] x y
+    place_at $driver $x $y
+    lappend leaf_drivers [pin_location [$driver findITerm A]]
+}
+utl::info FLW 1012 "clock tree: [llength $flops] ungated flops behind $index leaf drivers, [llength $leaf_drivers] leaf drivers in all"
+
+# trunk
+set ::trunk_master [master $::env(RETX_TRUNK_BUFFER)]
+set ::trunk_count 0
+
+# Buffers may not land on a macro, so a point inside one (with a halo) moves to its nearest edge.
+set ::macro_boxes {}
+set halo [expr {2 * $dbu}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set core [$block getCoreArea]
+set ::core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+
+proc off_macros {x y} {
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    lassign $::core_box x0 y0 x1 y1
+    return [list [expr {min(max($x, $x0), $x1)}] [expr {min(max($y, $y0), $y1)}]]
+}
+
+# One trunk buffer driving the given pins, at the given point; returns its input as {iterm x y}.
+proc trunk_buffer {pins x y level} {
+    set name "clock_trunk_${level}_[incr ::trunk_count]"
+    set buffer [odb::dbInst_create [ord::get_db_block] $::trunk_master $name]
+    # A net named as an instance breaks SPEF, which writes nodes and pins alike as NAME:INDEX.
+    set net [new_net "${name}_net"]
+    foreach pin $pins {
+        set iterm [lindex $pin 0]
+        if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+        $iterm connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    place_at $buffer {*}[off_macros $x $y]
+    return [pin_location [$buffer findITerm A]]
+}
+
+proc halves {pins} {
+    set xs [lmap pin $pins { lindex $pin 1 }]
+    set ys [lmap pin $pins { lindex $pin 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+}
+
+# Method of means and medians: every level cuts its pins into parts of equal count, so that every
+# leaf driver sits exactly the same number of buffers below the root. The upper levels cut in two,
+# since a buffer in the middle of four quadrants of the die would drive about 400 um of wire, and
+# the lower ones in four. A node's buffer stands at the centre of its children's bounding box.
+proc build_level {pins branching} {
+    if {![llength $branching]} {
+        lassign [centre $pins] x y
+        return [trunk_buffer $pins $x $y cluster]
+    }
+    set rest [lrange $branching 1 end]
+    set parts [halves $pins]
+    if {[lindex $branching 0] == 4} {
+        set parts [concat [halves [lindex $parts 0]] [halves [lindex $parts 1]]]
+    }
+    set children [lmap part $parts { build_level $part $rest }]
+    set xs [lmap pin $children { lindex $pin 1 }]
+    set ys [lmap pin $children { lindex $pin 2 }]
+    set x [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+    return [trunk_buffer $children $x $y level[llength $branching]]
+}
+
+# RETX_TRUNK_HALVES levels of two, then levels of four until a cluster holds at most
+# RETX_CLUSTER_SIZE leaf drivers
+set branching [lrepeat $::env(RETX_TRUNK_HALVES) 2]
+set parts [expr {2 ** $::env(RETX_TRUNK_HALVES)}]
+while {[llength $leaf_drivers] > $parts * $::env(RETX_CLUSTER_SIZE)} {
+    lappend branching 4
+    set parts [expr {$parts * 4}]
+}
+set top [build_level $leaf_drivers $branching]
+
+# The SDC drives the clock port with a BUFx4, which took 77 ps over 120 um of wire to a first buffer
+# at the centre of the sinks. So the root buffer stands right under the pin.
+set port [$block findBTerm core_clk]
+set pin_box [$port getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {[lindex $::core_box 3] - [$::trunk_master getHeight]}]
+trunk_buffer [list $top] $root_x $root_y root
+set root [$block findInst "clock_trunk_root_$::trunk_count"]
+foreach iterm [$root_net getITerms] {
+    if {[$iterm getInst] ne $root} { $iterm disconnect }
+}
+[$root findITerm A] connect $root_net
+utl::info FLW 1013 "clock trunk: $::trunk_count buffers, [expr {[llength $branching] + 2}] levels above the leaf drivers (branching $branching)"
+
+# The tree builder then builds only the fabric clock: its root net and every net behind its gates.
+set fabric_nets {}
+set nets [list [[$block findBTerm hclk] getNet]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    lappend fabric_nets [$net getName]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm GCLK] getNet]
+        }
+    }
+}
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $fabric_nets]]
 
 global_connect
-utl::info FLW 1010 "clock gates: $moved placed at their flops, $copies copies added"

@@ -1,6 +1,8 @@
 # Flow targets: trimmed platform, synthesis, floorplan and placement in OpenROAD-flow-scripts
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(CURDIR)/build/flow
+# Runs repeat exactly only at a fixed thread count.
+FLOW_THREADS ?= 8
 PLATFORM_7M = $(CURDIR)/build/platform/asap7_7m
 PLACED_ODB = $(FLOW_WORK)/results/asap7/retx_slice/base/3_place.odb
 FLOOR_ODB = $(FLOW_WORK)/results/asap7/retx_slice/base/2_floorplan.odb
@@ -10,7 +12,7 @@ FLOOR_ODB = $(FLOW_WORK)/results/asap7/retx_slice/base/2_floorplan.odb
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-	FLOW_VARIANT=base NUM_CORES=8 DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 .PHONY: platform synth floorplan place place-report picture bumps drop check-floorplan clean-flow
 
@@ -31,17 +33,17 @@ place: floorplan
 
 bumps: floorplan
 	RETX_ODB=$(FLOOR_ODB) RETX_BUMP_DIR=$(FLOW_WORK)/bumps \
-		openroad -exit -no_init -threads 8 flow/bumps.tcl -log $(FLOW_WORK)/bumps.log > /dev/null
+		openroad -exit -no_init -threads $(FLOW_THREADS) flow/bumps.tcl -log $(FLOW_WORK)/bumps.log > /dev/null
 	@grep FLW $(FLOW_WORK)/bumps.log
 
 drop: bumps
 	PLATFORM_DIR=$(PLATFORM_7M) RETX_ODB=$(FLOOR_ODB) RETX_BUMP_DIR=$(FLOW_WORK)/bumps \
-		openroad -exit -no_init -threads 8 flow/drop.tcl -log $(FLOW_WORK)/drop.log > /dev/null
+		openroad -exit -no_init -threads $(FLOW_THREADS) flow/drop.tcl -log $(FLOW_WORK)/drop.log > /dev/null
 	@grep -E "FLW|Percentage" $(FLOW_WORK)/drop.log
 
 place-report: place
 	PLATFORM_DIR=$(PLATFORM_7M) RETX_ODB=$(PLACED_ODB) RETX_SDC=$(basename $(PLACED_ODB)).sdc \
-		openroad -exit -no_init -threads 8 flow/report_place.tcl -log $(FLOW_WORK)/report_place.log > /dev/null
+		openroad -exit -no_init -threads $(FLOW_THREADS) flow/report_place.tcl -log $(FLOW_WORK)/report_place.log > /dev/null
 	@grep -E "worst slack|tns|FLW|Design area" $(FLOW_WORK)/report_place.log
 
 check-floorplan: place
@@ -68,7 +70,7 @@ FLOW_SCRIPTS = flow/config.mk flow/stage_setup.tcl flow/retx_slice.sdc $(wildcar
 ROUTE_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
 	X*xp*_ASAP7* HAxp5_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS_ROUTE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-	FLOW_VARIANT=base NUM_CORES=8 DONT_USE_CELLS="$(ROUTE_DONT_USE)"
+	FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(ROUTE_DONT_USE)"
 
 # checksum of the files after the stamp name; the stamp keeps its date while they are unchanged
 define checksum
@@ -133,7 +135,7 @@ views: $(VIEWS)/retx_slice.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/retx_sl
 $(VIEWS)/retx_slice.lef: $(RESULTS)/6_final.gds flow/write_views.tcl
 	@mkdir -p $(VIEWS)
 	PLATFORM_DIR=$(PLATFORM_7M) RETX_RESULTS=$(RESULTS) RETX_VIEWS=$(VIEWS) RETX_VIEW=abstract \
-		openroad -exit -no_init -threads 8 flow/write_views.tcl -log $(VIEWS)/abstract.log > /dev/null
+		openroad -exit -no_init -threads $(FLOW_THREADS) flow/write_views.tcl -log $(VIEWS)/abstract.log > /dev/null
 	cp $(RESULTS)/6_final.gds $(VIEWS)/retx_slice.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/retx_slice.v
 	cp $(RESULTS)/6_final_slow.spef $(VIEWS)/retx_slice_slow.spef
@@ -142,7 +144,7 @@ $(VIEWS)/retx_slice.lef: $(RESULTS)/6_final.gds flow/write_views.tcl
 $(VIEWS)/retx_slice_%.lib: $(RESULTS)/6_final.gds flow/write_views.tcl
 	@mkdir -p $(VIEWS)
 	PLATFORM_DIR=$(PLATFORM_7M) RETX_RESULTS=$(RESULTS) RETX_VIEWS=$(VIEWS) RETX_VIEW=$* \
-		openroad -exit -no_init -threads 8 flow/write_views.tcl -log $(VIEWS)/$*.log > /dev/null
+		openroad -exit -no_init -threads $(FLOW_THREADS) flow/write_views.tcl -log $(VIEWS)/$*.log > /dev/null
 
 # the files that the sign-off configuration names
 signoff-files: $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds

@@ -29,6 +29,7 @@ module ack_buffer (
   // oldest beat
   output logic         head_valid,
   output logic [255:0] head_beat,
+  output logic [5:0]   head_conn,
   input  logic         head_pop
 );
 
@@ -116,7 +117,7 @@ module ack_buffer (
 
   assign bypass = behind_empty & port_valid;
   assign head_valid = ~fifo_empty | bypass;
-  assign head_beat = (fifo_count != 3'd0) ? fifo_entry[fifo_read] : port_beat;
+  assign head_beat = fifo_empty ? port_beat : fifo_entry[fifo_read];
 
   logic fifo_pop;
   logic port_to_fifo;
@@ -343,6 +344,34 @@ module ack_buffer (
       fifo_empty <= (fifo_count + {2'd0, port_to_fifo | refill_push} - {2'd0, fifo_pop} == 3'd0);
       stage_empty <= (stage_count_next == 2'd0);
       sram_empty <= (sram_count_next == 8'd0);
+    end
+  end
+
+  // Head connection, registered from the next head. The shared lookup selects a connection's row
+  // with it, and the head mux and its wire across the die left no time for that.
+  logic [1:0] next_read;
+  logic       next_empty;
+  logic [5:0] next_port_conn;
+  logic [5:0] next_entry_conn;
+
+  assign next_read = rst_n ? (fifo_read + {1'b0, fifo_pop}) : 2'd0;
+  assign next_empty = ~rst_n | (fifo_count + {2'd0, port_to_fifo | refill_push} - {2'd0, fifo_pop} == 3'd0);
+  assign next_port_conn = (transfer | ~rst_n) ? ack_conn : port_conn;
+
+  always_comb begin
+    next_entry_conn = fifo_entry[next_read][255:250];
+    if ((port_to_fifo | refill_push) & (fifo_write == next_read)) begin
+      next_entry_conn = port_to_fifo ? port_conn : refill_beat[255:250];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_conn <= next_empty ? next_port_conn : next_entry_conn;
+  end
+
+  always_comb begin
+    if (rst_n & head_valid) begin
+      assert (head_conn == head_beat[255:250]);
     end
   end
 

@@ -22,6 +22,7 @@ module range_walker
   input  logic [5:0]                   arrive_conn,
   input  logic                         head_valid,
   input  logic [255:0]                 head_beat,
+  input  logic [5:0]                   head_lookup_conn,
   output logic                         head_pop,
 
   // connection lookup, ACK path and housekeeping
@@ -293,7 +294,7 @@ module range_walker
 
   assign ack_lookup_request = head_valid & ~entry_held;
   assign ack_low_request = head_valid & entry_held & ~house_asking;
-  assign ack_lookup_conn = head_conn;
+  assign ack_lookup_conn = head_lookup_conn;
   assign ack_granted = (ack_lookup_request & ack_lookup_grant) | (ack_low_request & house_lookup_grant);
   assign head_pop = ack_granted & stage1_advance;
 
@@ -332,7 +333,7 @@ module range_walker
 
   always_ff @(posedge stage1_clock) begin
     if (head_pop) begin
-      stage1_conn <= head_conn;
+      stage1_conn <= head_lookup_conn;
       stage1_first <= head_first;
       stage1_last <= head_last;
       stage1_pairs <= head_pairs;
@@ -343,7 +344,7 @@ module range_walker
         stage1_gap_term[k] <= entry_term[2 * k];
       end
       stage1_pair <= entry_pair;
-      stage1_correction <= (mark_commit & (mark_commit_conn == head_conn)) ? mark_commit_mask : '0;
+      stage1_correction <= (mark_commit & (mark_commit_conn == head_lookup_conn)) ? mark_commit_mask : '0;
     end else if (mark_commit & (mark_commit_conn == stage1_conn)) begin
       stage1_correction <= stage1_correction | mark_commit_mask;
     end
@@ -1742,7 +1743,7 @@ module range_walker
 
   assign house_asking = (house_state == HOUSE_LOOKUP);
   assign house_lookup_request = house_asking | ack_low_request;
-  assign house_lookup_conn = house_asking ? house_conn : head_conn;
+  assign house_lookup_conn = house_asking ? house_conn : head_lookup_conn;
   assign house_mark_request = (house_state == HOUSE_MARK);
   assign house_mark_conn = house_conn;
 

@@ -586,33 +586,59 @@ module record_intake
   end
 
   // Lookup port arbitration: renumberer, ACK path, clear, detector, housekeeping
-  logic [5:0] lookup_select;
   logic       lookup_any;
+  logic       ack_wins;
+  logic [5:0] other_select;
 
   always_comb begin
     lookup_grant = '0;
     clear_lookup_grant = 1'b0;
-    lookup_select = '0;
     lookup_any = 1'b1;
     if (lookup_request[0]) begin
       lookup_grant[0] = 1'b1;
-      lookup_select = lookup_conn[0];
     end else if (lookup_request[1]) begin
       lookup_grant[1] = 1'b1;
-      lookup_select = lookup_conn[1];
     end else if (clear_lookup_request) begin
       clear_lookup_grant = 1'b1;
-      lookup_select = clearing_conn;
     end else if (lookup_request[2]) begin
       lookup_grant[2] = 1'b1;
-      lookup_select = lookup_conn[2];
     end else if (lookup_request[3]) begin
       lookup_grant[3] = 1'b1;
-      lookup_select = lookup_conn[3];
     end else begin
       lookup_any = 1'b0;
     end
   end
+
+  // The ACK path's request settles late, so its row is selected from the head connection alone and
+  // the grant only picks between that row and the row of the other requesters.
+  assign ack_wins = lookup_request[1] & ~lookup_request[0];
+
+  always_comb begin
+    if (lookup_request[0]) begin
+      other_select = lookup_conn[0];
+    end else if (clear_lookup_request) begin
+      other_select = clearing_conn;
+    end else if (lookup_request[2]) begin
+      other_select = lookup_conn[2];
+    end else begin
+      other_select = lookup_conn[3];
+    end
+  end
+
+  logic [INDEX_BITS-1:0] ack_index;
+  logic [INDEX_BITS-1:0] other_index;
+  logic [232:0]          ack_row;
+  logic [232:0]          other_row;
+  logic [232:0]          lookup_row;
+
+  assign ack_index = conn_index(lookup_conn[1]);
+  assign other_index = conn_index(other_select);
+  assign ack_row = {next_pn[ack_index], largest_valid[ack_index] ? largest[ack_index] : 62'd0, largest_valid[ack_index],
+                    span[ack_index], queued[ack_index], in_flight[ack_index], held[ack_index], aux[ack_index]};
+  assign other_row = {next_pn[other_index], largest_valid[other_index] ? largest[other_index] : 62'd0,
+                      largest_valid[other_index], span[other_index], queued[other_index], in_flight[other_index],
+                      held[other_index], aux[other_index]};
+  assign lookup_row = ack_wins ? ack_row : other_row;
 
   logic lookup_clock;
 
@@ -624,14 +650,8 @@ module record_intake
   );
 
   always_ff @(posedge lookup_clock) begin
-    lookup_next_pn <= next_pn[conn_index(lookup_select)];
-    lookup_largest <= largest_valid[conn_index(lookup_select)] ? largest[conn_index(lookup_select)] : '0;
-    lookup_largest_valid <= largest_valid[conn_index(lookup_select)];
-    lookup_span <= span[conn_index(lookup_select)];
-    lookup_queued <= queued[conn_index(lookup_select)];
-    lookup_in_flight <= in_flight[conn_index(lookup_select)];
-    lookup_held <= held[conn_index(lookup_select)];
-    lookup_aux <= aux[conn_index(lookup_select)];
+    {lookup_next_pn, lookup_largest, lookup_largest_valid, lookup_span, lookup_queued, lookup_in_flight, lookup_held,
+     lookup_aux} <= lookup_row;
   end
 
   // Connection selects, decoded once for every update source

@@ -179,6 +179,7 @@ module retx_slice
   logic [5:0]   arrive_conn;
   logic         head_valid;
   logic [255:0] head_beat;
+  logic [5:0]   head_conn;
   logic         head_pop;
 
   // Loss detector
@@ -358,6 +359,7 @@ module retx_slice
     .arrive_conn(arrive_conn),
     .head_valid (head_valid),
     .head_beat  (head_beat),
+    .head_conn  (head_conn),
     .head_pop   (head_pop)
   );
 
@@ -371,6 +373,7 @@ module retx_slice
     .arrive_conn           (arrive_conn),
     .head_valid            (head_valid),
     .head_beat             (head_beat),
+    .head_lookup_conn      (head_conn),
     .head_pop              (head_pop),
     .ack_lookup_request    (lookup_request[1]),
     .ack_lookup_conn       (lookup_conn[1]),

@@ -83,6 +83,25 @@ while {[llength $nets]} {
         }
     }
 }
+
+# A SPEF whose nodes the reader cannot place (a net named as an instance, for one) leaves the tree's
+# wires out with only a warning, and the tree then reads fast. Every tree driver must be annotated.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set unannotated {}
+foreach line [split $annotation \n] {
+    if {[regexp {^ (\S+)$} $line -> name]} { dict set unannotated [string map {\\ {}} $name] 1 }
+}
+set missing {}
+foreach name $tree_pins {
+    if {[dict exists $unannotated [string map {\\ {}} $name]]} { lappend missing $name }
+}
+if {[llength $missing]} {
+    puts "clock_tree $corner $mode cannot run: [llength $missing] tree drivers without full parasitics, [lrange $missing 0 2]"
+    exit 1
+}
+
 set worst_slew 0.0
 set worst_slew_pin ""
 foreach name $tree_pins {
