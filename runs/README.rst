@@ -73,3 +73,27 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - not routed
      - not run
      - 40,688 um2, 58%; insertion 498.1 ps and skew 125.8 ps at SS in the kept trial (532.9 and 165.9 before)
+   * - `008 <008-route-of-run-006.rst>`_ routing of the run-006 placement with the tree of run 007, scripts of a06595c
+     - global route; detailed route stopped in its third iteration
+     - -661.2 after the tree (run 007)
+     - -1,294,812 after the tree
+     - -60.0 after hold repair
+     - 0
+     - 110,831 after iteration 0, 34,312 after iteration 1
+     - not finished
+   * - `009 <009-clock-trunk.rst>`_ own core-clock trunk, tree stage on the run-006 placement
+     - clock tree and hold repair
+     - -358.3 after hold repair
+     - -1,092,455
+     - +9.2 after hold repair
+     - not routed
+     - not run
+     - 38,557 um2, 55%; insertion 339.6 ps and skew 48.9 ps at SS with placement parasitics
+   * - `010 <010-placement-repair.rst>`_ registered head connection, split lookup select, setup repair at placement
+     - placed
+     - -5.9
+     - -6.3
+     - -8.2
+     - not routed
+     - not run
+     - die 335.34 x 223.56 um, 171,575 cells, 52% utilization

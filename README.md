@@ -9,15 +9,15 @@ hardened block on ASAP7 with the seven-layer stack (M1 to M7), with a 900 MHz co
 AHB-Lite fabric clock and twelve SRAM macros. The specification is `doc/spec.rst`, the ports and
 registers are in `doc/interface.rst`, and the integration notes are in `doc/integration.rst`.
 
-![Placed layout at 32 connections](runs/006-pipelined-placement.png)
+![Placed layout at 32 connections](runs/010-placement-repair.png)
 
-The picture is the placed design of run 006 (cells grey, SRAMs blue): the eight record banks in
+The picture is the placed design of run 010 (cells grey, SRAMs blue): the eight record banks in
 facing pairs across the middle, the rebuild queue at the west edge, the ACK buffer at the east edge
 and the connection-state SRAM in the south-east corner. No routed layout exists yet.
 
-**The design is not signed off.** The bench passes, but placed timing misses by 314 ps, the
-netlist is about three times the planned size, the clock tree misses its insertion and skew
-limits, and detailed routing has not completed.
+**The design is not signed off.** The bench passes and placed timing is within its goal, but the
+netlist is more than three times the planned size, no detailed route has finished, and so no
+routed GDS, SPEF or full sign-off verdict exists.
 
 ## Status
 
@@ -26,18 +26,18 @@ has measured the figure yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells (planned about 50,000) | CONNECTIONS 32 to 64, nearest 50,000 | 155,469 after synthesis at 32, 160,838 placed; 235,979 at 64 on the first RTL | 006 at 4209fae; 002 |
-| Macro area | at least 15,600 um2 | 15,601 um2 | 006 at 4209fae |
-| Utilization of the scan-inserted netlist | 50% | 49.9% at the floorplan (cells 19,537 um2, macros 15,601 um2), 52% placed | 006 at 4209fae |
-| Outline | 3:2 | die 330.48 x 220.32 um, core 326.2 x 216.0 um | 006 at 4209fae |
-| Setup at SS with OCV, placed | WNS no worse than -55 ps | -313.6 ps (TNS -531,152 ps) | 006 at 4209fae |
-| Setup at SS with OCV, signed off | 0 ps | not run (no routed database) | |
-| Hold at SS and FF | 0 ps | -5.7 ps placed before hold repair; -59.6 ps after the tree and hold repair of run 005 | 006; 005 |
-| Global-route overflow | 0 | 0 after 15 rounds | 005 on the run-004 placement |
-| Detailed routing | no violation | not completed: stopped with DRT-0255 on off-track SRAM pins, fixed in ec873e7 and not routed since | 005 |
-| SLVT share | at most 28% | 5.5% placed; 7.6% after the tree | 006; 005 |
+| Cells (planned about 50,000) | CONNECTIONS 32 to 64, nearest 50,000 | 168,203 after synthesis at 32, 171,575 placed; 235,979 at 64 on the first RTL | 010 at 7526646; 002 |
+| Macro area | at least 15,600 um2 | 15,601 um2 | 010 at 7526646 |
+| Utilization of the scan-inserted netlist | 50% | 49.9% at the floorplan (cells 20,625 um2, macros 15,601 um2), 52% placed | 010 at 7526646 |
+| Outline | 3:2 | die 335.34 x 223.56 um, core 331.0 x 219.2 um | 010 at 7526646 |
+| Setup at SS with OCV, placed | WNS no worse than -55 ps | -5.9 ps (TNS -6.3 ps) after setup repair at placement | 010 at 7526646 (4 threads) |
+| Setup at SS with OCV, signed off | 0 ps | not run (no routed database); -358.3 ps after the tree on the older run-006 placement | 009 |
+| Hold at SS and FF | 0 ps | -8.2 ps placed before hold repair; +9.2 ps after the tree and hold repair on the run-006 placement | 010; 009 |
+| Global-route overflow | 0 | 0 (36 min) | 008 on the run-006 placement |
+| Detailed routing | no violation | not completed: 110,831 violations after the first iteration, 34,312 after the second, stopped in the third | 008 on the run-006 placement |
+| SLVT share | at most 28% | 6.5% placed | 010 |
 | Flops behind clock gates | at least 90% | 90.2% of 21,814 flops after the tree | 005 (own `cell_mix`) |
-| Core-clock insertion, skew | 350 ps, 80 ps at SS | 498.1 ps and 125.8 ps with parasitics estimated from placement, clock gates split at their flops (532.9 and 165.9 before); 622.8 and 175.3 ps on the run-004 placement | 007 on the placement of 006; 005 (own `clock_tree`) |
+| Core-clock insertion, skew | 350 ps, 80 ps at SS | 339.6 ps and 48.9 ps with parasitics estimated from placement (own trunk); 498.1 and 125.8 ps with the tree builder | 009 and 007 on the placement of 006 (own `clock_tree`) |
 | Static IR drop per rail | at most 3% | not run with `signoff` (no feed points in run 005); OpenROAD's figure at the floorplan of the first RTL is not trusted | 001 |
 | Idle to full-load standard-cell power | at most 15% | not run: no routed netlist of the current RTL | |
 | No shape on V7, M8, V8, M9 | none | none in the GDS of run 005 (own `gds_layers`) | 005 |
@@ -48,9 +48,9 @@ has measured the figure yet.
 | Records refused or stalled at one every two cycles (`bench_record_stall_cycles`) | 0 | 0 | CI bench at 4209fae |
 | Bench on the RTL | every run passes | 8 of 8 runs, 12 of 12 items | 634c826 |
 | Line and branch coverage | at least 90% | 99.0% lines, 96.5% branches | 634c826 |
-| Mutants caught | 26 of 30 | 24 of 30, six survivors listed in `signoff/pending` | 634c826 |
+| Mutants caught | 26 of 30 | 26 of 30 (15 of 20 control), four survivors explained under item 8 below | 73fc8e8 |
 | Protocol models | no error | both pass, seven broken variants fail | 218e69f |
-| `signoff run --early` on the placed database | PARTIAL with no failure | PARTIAL: placement, exceptions, constrained and sdc passed | 006 at 4209fae |
+| `signoff run --early` on the placed database | PARTIAL with no failure | PARTIAL: placement, exceptions, constrained and sdc passed (96,608 timed endpoints) | 010 at 7526646 |
 | Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 12 checks passed, on the run-005 database finished without detailed routing | 005 |
 
 The slice is one flat level, so the flat timing check across a hierarchy does not apply.
@@ -60,34 +60,46 @@ The slice is one flat level, so the flat timing check across a hierarchy does no
 Closed: the specification, interface and review table; the Murphi models; RTL of every unit with
 all twelve macros; the self-checking bench, which passes every run with its three figures within
 their goals; coverage; constraints for `func` and `shift`; the seven-layer trim script; synthesis,
-scan swap and stitching; the floorplan, macro, pin and grid scripts; placement; the clock-tree,
-routing, finishing and view scripts; the project's own sign-off scripts; and the CI layout check.
+scan swap and stitching; the floorplan, macro, pin and grid scripts; placement with setup repair,
+within the placed-timing goal (run 010); mutants (26 of 30); the clock-tree, routing, finishing
+and view scripts; the project's own sign-off scripts; and the CI layout check.
 
 Open, in order:
 
-1. Placed timing (run 006). The shared connection lookup needs a registered select, and the ACK
-   path has no cycle left for it while a one-range ACK takes exactly 10 cycles. Merging walker
-   stages 2 and 3 would free one. The intake's accept fan-out is next.
-2. Clock tree (runs 005 and 007). The tree builder pads every branch to the slowest gated one.
-   Splitting each clock gate's flops into groups within 40 um, with a copy of the gate at each
-   group, took insertion from 533 to 498 ps and skew from 166 to 126 ps. The tree down to the
-   gates alone costs 260 to 390 ps, so 350 ps needs an own balanced trunk.
-3. Routing. Detailed routing of a placement with the corrected macro rows has not been run, so
-   there is no routed GDS, SPEF, DRC count, drop figure, power ratio or hand-off view yet. Every
-   check that the full run of 005 could not judge is listed in `signoff/pending`.
-4. Size. About 3,000 cells per connection plus 42,000 fixed keep the netlist near 155,000 cells
-   at the lowest legal connection count.
+1. Routing. No detailed route has finished. On the run-006 placement (run 008) global routing
+   had no overflow, and detailed routing went from 110,831 violations after its first iteration
+   to 34,312 after its second, at about 50 minutes and 28 GB an iteration, before it was
+   stopped. So there is no routed GDS, SPEF, DRC count, drop figure, power ratio or hand-off view
+   yet. Every check that the full run of 005 could not judge is listed in `signoff/pending`.
+2. Timing after the tree. Placed timing meets its goal (run 010), but on the older run-006
+   placement the tree of run 009 left -358.3 ps, most of it on clock-gate enables that now reach
+   copies of each gate spread over its flops, and on `scan_en` into the 2,865 gates. Setup repair
+   after the tree is on from this commit and has not yet been judged on the run-010 placement.
+3. Clock tree. The own trunk meets 350/80 ps on placement parasitics (339.6 and 48.9 ps), with
+   10 ps of margin on insertion that must hold after routing.
+4. Size. The netlist has 168,203 cells after synthesis at the lowest legal connection count
+   (32), against the planned 50,000; the split lookup select of run 010 added about 13,000.
 5. Throughput of the loss detector. One serial engine needs about 14 cycles per ACK frame, so ACK
    frames faster than that queue in the ACK buffer. The sustained workload sends one frame every
    16 to 32 cycles; the rate that the design review names for its ACK test (one every two
    cycles) is not sustained.
-6. Weaknesses found by reading the RTL, not shown by a run: a connection marked as stalled when
-   descriptor room drops between the housekeeping pick and its read is only released by a later
-   walker free, so it could wait until new traffic arrives; housekeeping decides a quiet retire
-   from a row read before its mark is granted.
-7. Mutants: 24 of 30 caught against 26 needed; the six survivors and why no port shows them are
-   in `signoff/pending`.
-8. RTL freeze is not declared, and `runs/signoff.csv` has no recorded row.
+6. PTO order. Arming is lazy and round-robin from the last connection armed, and an expiry can
+   run between two arming jobs. A scratch run of the bench (connection 3 armed ahead of the
+   `first_arming_order` case) saw two deadlines due together served as connection 5 then 1,
+   against the interface's lowest-first rule. The case is not in the bench, because every run
+   must pass for the mutation check to run; it is a miss of the design.
+7. Bench and RTL weaknesses found by probes and reading, not by a failing listed run: the
+   `rebuild` run fails with seed 2 (the clear of connection 30 has finished before the bench
+   reads CLEAR_STATUS, so its write to connection 31 is accepted); the intake's slot assertions
+   fire at time 0 under random initial values, because they are gated by the registered reset;
+   a connection marked as stalled when descriptor room drops between the housekeeping pick and
+   its read is only released by a later walker free; housekeeping decides a quiet retire from a
+   row read before its mark is granted.
+8. Mutants: 26 of 30 caught. Survivor 26 is equivalent (a 4-bit sum compared with 3 does not
+   depend on bit 1). Survivors 2, 3 and 23 change no port behaviour that the bench could reach:
+   a second expiry candidate more than two below the largest, a pointer array that never holds
+   32 entries, and a connection looked up again only while its oldest record is still unread.
+9. RTL freeze is not declared, and `runs/signoff.csv` has no recorded row.
 
 ## Required tools
 
@@ -103,8 +115,10 @@ The test command, which `.ci/run` calls after installing what it uses:
     make ci
 
 It runs `signoff run signoff/retx_slice.toml --only lock,design,bench,coverage,mutants`, the flow
-through placement on the trimmed platform (`make place`), `signoff run --early` on the placed
-database, and `scripts/check_floorplan.tcl`. From a clean clone it takes about an hour, inside the
+through placement on the trimmed platform (`make place`, which ends with setup repair),
+`signoff run --early` on the placed database, and `scripts/check_floorplan.tcl`.
+`FLOW_THREADS` (default 8) sets every thread count of the flow, since runs repeat exactly only
+at a fixed one. From a clean clone it takes about an hour, inside the
 180-minute bound but not the 20 minutes aimed at. `make signoff` builds the clock tree, routing,
 GDS and SPEF, runs the full `signoff run` and then the project's own checks (`doc/signoff.rst`),
 and fails if any of them fails. Other targets: `make bench`, `make function`, `make model` (Murphi
