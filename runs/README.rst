@@ -97,3 +97,11 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - not routed
      - not run
      - die 335.34 x 223.56 um, 171,575 cells, 52% utilization
+   * - `011 <011-tree-on-run-010.rst>`_ own trunk on the run-010 placement, scripts of 7526646, 4 threads
+     - clock tree, setup repair stopped with the session
+     - -326.6 after the tree, -78.1 when stopped
+     - -86,021 when stopped
+     - -38.3 after the tree (not repaired)
+     - not routed
+     - not run
+     - 3,373 clock gates (3,077 copies), 3,716 leaf drivers, 344 trunk buffers
