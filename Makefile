@@ -1,6 +1,8 @@
 # retx_slice: bench, protocol models, flow and sign-off
 CONFIG := signoff/retx_slice.toml
 SIGNOFF_JOBS ?= 8
+# --record on the full run writes its figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: all bench function model early ci signoff
 
@@ -40,7 +42,7 @@ signoff/bumps.toml: $(FLOOR_ODB) flow/bumps.tcl
 
 signoff: signoff-files signoff/bumps.toml
 	@status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	RETX_NETLIST=$(FINAL)/6_final.v RETX_SCAN_ORDER=$(FLOW_WORK)/scan_chains.txt scripts/scan_shift.sh || status=1; \
 	RETX_NETLIST=$(FINAL)/1_2_yosys.v scripts/reset_known.sh || status=1; \
 	RETX_ODB=$(FINAL)/6_final.odb RETX_SPEF=$(FINAL)/6_final.spef scripts/clock_tree.sh || status=1; \
