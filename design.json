@@ -65,7 +65,8 @@
       "+test=reset_both +seed=5",
       "+test=loss",
       "+test=window",
-      "+test=rebuild"
+      "+test=rebuild",
+      "+test=rebuild +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -283,7 +283,8 @@ module renumberer
   // Room for two more pushes after this edge
   logic [9:0] stored_next;
 
-  assign stored = {1'b0, write_pointer} - {1'b0, read_pointer};
+  // The pointers wrap at 512, so the difference is taken at their own width
+  assign stored = {1'b0, write_pointer - read_pointer};
   assign stored_next = stored + {8'd0, push_count} - {9'd0, read_issue};
 
   always_ff @(posedge clk) begin

@@ -46,9 +46,9 @@ has measured the figure yet.
 | One-range ACK (`bench_ack1_cycles`) | at most 10 cycles | 10 | CI bench at 4209fae |
 | Four-range ACK over 64 packets (`bench_ack64_cycles`) | at most 40 cycles | 26 | CI bench at 4209fae |
 | Records refused or stalled at one every two cycles (`bench_record_stall_cycles`) | 0 | 0 | CI bench at 4209fae |
-| Bench on the RTL | every run passes | 8 of 8 runs, 12 of 12 items | 634c826 |
-| Line and branch coverage | at least 90% | 99.0% lines, 96.5% branches | 634c826 |
-| Mutants caught | 26 of 30 | 26 of 30 (15 of 20 control), four survivors explained under item 8 below | 73fc8e8 |
+| Bench on the RTL | every run passes | 9 of 9 runs, 13 of 13 items | `make function` at the renumberer fix |
+| Line and branch coverage | at least 90% | 99.1% lines (2,062 of 2,080), 96.7% branches (839 of 868) | `make function` at the renumberer fix |
+| Mutants caught | at least 85% | 25 of 30 (83.3%, 15 of 20 control), open: survivor 15 under item 8 below | `make function` at the renumberer fix |
 | Protocol models | no error | both pass, seven broken variants fail | 218e69f |
 | `signoff run --early` on the placed database | PARTIAL with no failure | PARTIAL: placement, exceptions, constrained and sdc passed (96,608 timed endpoints) | 010 at 7526646 |
 | Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 12 checks passed, on the run-005 database finished without detailed routing | 005 |
@@ -89,16 +89,26 @@ Open, in order:
    against the interface's lowest-first rule. The case is not in the bench, because every run
    must pass for the mutation check to run; it is a miss of the design.
 7. Bench and RTL weaknesses found by probes and reading, not by a failing listed run: the
-   `rebuild` run fails with seed 2 (the clear of connection 30 has finished before the bench
-   reads CLEAR_STATUS, so its write to connection 31 is accepted); the intake's slot assertions
-   fire at time 0 under random initial values, because they are gated by the registered reset;
-   a connection marked as stalled when descriptor room drops between the housekeeping pick and
-   its read is only released by a later walker free; housekeeping decides a quiet retire from a
-   row read before its mark is granted.
-8. Mutants: 26 of 30 caught. Survivor 26 is equivalent (a 4-bit sum compared with 3 does not
-   depend on bit 1). Survivors 2, 3 and 23 change no port behaviour that the bench could reach:
-   a second expiry candidate more than two below the largest, a pointer array that never holds
-   32 entries, and a connection looked up again only while its oldest record is still unread.
+   `workload` run fails with seed 5, a fault of the bench (during its fill of connection 30 it
+   takes a descriptor of that connection while it holds four newly numbered packets of the same
+   connection that it has not handed in, against the builder's contract, and then reports the
+   correct rebuilt number as falling); the intake's slot assertions fire at time 0 under random
+   initial values, because they are gated by the registered reset; a connection marked as
+   stalled when descriptor room drops between the housekeeping pick and its read is only
+   released by a later walker free; housekeeping decides a quiet retire from a row read before
+   its mark is granted. The `rebuild` run with seed 2, listed here before as a bench race, was
+   a fault of the renumberer (its fill count took the difference of the wrapped pointers at one
+   bit wider than the pointers, so the queue read as full once its entries straddled entry 511
+   and lost records at a connection's base were not queued). The fill count is fixed and the
+   run with seed 2 is now in the bench; a directed case that holds the builder while the queue
+   wraps does not exist yet.
+8. Mutants: 25 of 30 caught, under the bar of 85%. Survivor 15 (the reset value of the loss
+   detector's `arm_last`, where round-robin arming starts) was caught before the renumberer fix
+   only through the renumberer fault, and no case yet tells its arming order apart. Survivor 26
+   is equivalent (a 4-bit sum compared with 3 does not depend on bit 1). Survivors 2, 3 and 23
+   change no port behaviour that the bench could reach: a second expiry candidate more than two
+   below the largest, a pointer array that never holds 32 entries, and a connection looked up
+   again only while its oldest record is still unread.
 9. RTL freeze is not declared, and `runs/signoff.csv` has no recorded row.
 
 ## Required tools
