@@ -2215,42 +2215,56 @@ module retx_slice_tb;
 
   // Two connections wait for their first PTO arming since reset while the loss detector evaluates
   // a frame. With a PTO of one time unit both deadlines pass before either is armed, so the losses
-  // must come lowest connection first, as from deadlines set when the records arrived.
+  // must come lowest connection first, as from deadlines set when the records arrived. The pair is
+  // then armed again three times, with the frame a cycle later each time, because arming starts
+  // above the connection armed last and an error there shows only at some cycles of the pick.
   task automatic first_arming_order(int offset);
     longint expiries;
+    longint first[2];
+    int order_conn[2];
+    order_conn = '{1, 5};
     configure(0, 1, 0);
     rbd_percent = 0;
-    send_record_at(10, 0, 0);
-    wait_units(2);
-    ack_span(10, 0, 0, 0);
-    step(offset);
-    loss_order.delete();
-    loss_watch = 1;
-    expiries = model.counters.pto_expiries;
-    directed_records.push_back('{rec: make_record(1, builder_next[1]++, 1), not_before: 0, rebuilt: 0});
-    directed_records.push_back('{rec: make_record(5, builder_next[5]++, 1), not_before: 0, rebuilt: 0});
-    for (int i = 0; i < 400 && model.counters.pto_expiries < expiries + 2; i++)
-      step(1);
-    loss_watch = 0;
-    if (loss_order.size() != 2)
-      fail($sformatf("%0d PTO losses after records on connections 1 and 5 with a PTO of one unit",
-                     loss_order.size()));
-    else if (loss_order[0] != 1 || loss_order[1] != 5)
-      fail($sformatf("PTO losses of connections 1 and 5, due together, came as %0d then %0d",
-                     loss_order[0], loss_order[1]));
 
-    // rebuild both under the usual configuration and acknowledge the rebuilt packets
+    for (int round = 0; round < 4; round++) begin
+      longint pn;
+      pn = builder_next[10];
+      send_record_at(10, pn, 0);
+      wait_units(2);
+      step(round);
+      ack_span(10, pn, pn, 0);
+      step(offset);
+      loss_order.delete();
+      loss_watch = 1;
+      expiries = model.counters.pto_expiries;
+      foreach (order_conn[i])
+        directed_records.push_back('{rec: make_record(order_conn[i], builder_next[order_conn[i]]++, 1), not_before: 0,
+                                     rebuilt: 0});
+      for (int i = 0; i < 600 && model.counters.pto_expiries < expiries + 2; i++)
+        step(1);
+      loss_watch = 0;
+      if (loss_order.size() != 2)
+        fail($sformatf("round %0d: %0d PTO losses after records on connections 1 and 5 with a PTO due at once",
+                       round, loss_order.size()));
+      else if (loss_order[0] != 1 || loss_order[1] != 5)
+        fail($sformatf("round %0d: PTO losses of connections 1 and 5, due together, came as %0d then %0d",
+                       round, loss_order[0], loss_order[1]));
+    end
+
+    // rebuild all under the usual configuration and acknowledge the rebuilt packets
     configure(40, 4, 8);
     rbd_percent = 100;
-    for (int i = 0; i < 2000; i++) begin
+    foreach (order_conn[i])
+      first[i] = builder_next[order_conn[i]];
+    for (int i = 0; i < 3000; i++) begin
       if (model.lost_list[1].size() == 0 && model.lost_list[5].size() == 0 && handshakes.size() == 0 &&
           rebuilt_ready.size() == 0 && !offering)
         break;
       step(1);
     end
     wait_units(4);
-    ack_span(1, builder_next[1] - 1, builder_next[1] - 1, 0);
-    ack_span(5, builder_next[5] - 1, builder_next[5] - 1, 0);
+    foreach (order_conn[i])
+      ack_span(order_conn[i], first[i], builder_next[order_conn[i]] - 1, 0);
     settle(50);
   endtask
 

@@ -46,9 +46,9 @@ has measured the figure yet.
 | One-range ACK (`bench_ack1_cycles`) | at most 10 cycles | 10 | CI bench at 4209fae |
 | Four-range ACK over 64 packets (`bench_ack64_cycles`) | at most 40 cycles | 26 | CI bench at 4209fae |
 | Records refused or stalled at one every two cycles (`bench_record_stall_cycles`) | 0 | 0 | CI bench at 4209fae |
-| Bench on the RTL | every run passes | 9 of 9 runs, 13 of 13 items | `make function` at the renumberer fix |
-| Line and branch coverage | at least 90% | 99.1% lines (2,062 of 2,080), 96.7% branches (839 of 868) | `make function` at the renumberer fix |
-| Mutants caught | at least 85% | 25 of 30 (83.3%, 15 of 20 control), open: survivor 15 under item 8 below | `make function` at the renumberer fix |
+| Bench on the RTL | every run passes | 9 of 9 runs, 13 of 13 items | `make function` with the arming rounds of the `window` run |
+| Line and branch coverage | at least 90% | 99.1% lines (2,062 of 2,080), 96.7% branches (839 of 868) | `make function` with the arming rounds of the `window` run |
+| Mutants caught | at least 85% | 26 of 30 (86.7%, 15 of 20 control), four survivors explained under item 8 below | `make function` with the arming rounds of the `window` run |
 | Protocol models | no error | both pass, seven broken variants fail | 218e69f |
 | `signoff run --early` on the placed database | PARTIAL with no failure | PARTIAL: placement, exceptions, constrained and sdc passed (96,608 timed endpoints) | 010 at 7526646 |
 | Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 12 checks passed, on the run-005 database finished without detailed routing | 005 |
@@ -102,13 +102,16 @@ Open, in order:
    and lost records at a connection's base were not queued). The fill count is fixed and the
    run with seed 2 is now in the bench; a directed case that holds the builder while the queue
    wraps does not exist yet.
-8. Mutants: 25 of 30 caught, under the bar of 85%. Survivor 15 (the reset value of the loss
-   detector's `arm_last`, where round-robin arming starts) was caught before the renumberer fix
-   only through the renumberer fault, and no case yet tells its arming order apart. Survivor 26
-   is equivalent (a 4-bit sum compared with 3 does not depend on bit 1). Survivors 2, 3 and 23
-   change no port behaviour that the bench could reach: a second expiry candidate more than two
-   below the largest, a pointer array that never holds 32 entries, and a connection looked up
-   again only while its oldest record is still unread.
+8. Mutants: 26 of 30 caught. Mutant 15 (bit 2 of the loss detector's `arm_last` inverted at
+   its register input, so round-robin arming starts from the wrong connection) had been caught
+   before the renumberer fix only through the renumberer fault. The `window` run now arms
+   connections 1 and 5 in three more rounds, each while an ACK frame of connection 10 is being
+   evaluated one cycle later than in the round before, and expects their PTO losses lowest
+   first; rounds 1 and 2 catch the mutant, so its detection depends on the cycle on which the
+   arming pick falls. Survivor 26 is equivalent (a 4-bit sum compared with 3 does not depend on
+   bit 1). Survivors 2, 3 and 23 change no port behaviour that the bench could reach: a second
+   expiry candidate more than two below the largest, a pointer array that never holds 32
+   entries, and a connection looked up again only while its oldest record is still unread.
 9. RTL freeze is not declared, and `runs/signoff.csv` has no recorded row.
 
 ## Required tools
