@@ -105,3 +105,27 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - not routed
      - not run
      - 3,373 clock gates (3,077 copies), 3,716 leaf drivers, 344 trunk buffers
+   * - `012 <012-tree-scan-enable.rst>`_ tree stage with scan_en at the shift period, flow SDC of cc5f8c8, repair of the worst 5%
+     - clock tree, setup repair stopped at iteration 900
+     - -269.5 after the tree, -85.2 when stopped
+     - -80,630 when stopped
+     - -38.3 after the tree (not repaired)
+     - not routed
+     - not run
+     - tree of run 011
+   * - `013 <012-tree-scan-enable.rst>`_ as 012, repair of the worst endpoint (TNS_END_PERCENT=0)
+     - clock tree, setup and hold repair
+     - -78.5 after hold repair
+     - -52,349
+     - +9.8 after hold repair
+     - not routed
+     - not run
+     - 39,763 um2, 55%; 4,902 hold buffers
+   * - `014 <012-tree-scan-enable.rst>`_ as 012 without setup repair (RETX_CTS_SETUP_REPAIR=0)
+     - clock tree and hold repair; global route stopped
+     - -270.4 after hold repair
+     - -194,237
+     - +9.8 after hold repair
+     - not routed
+     - not run
+     - 4,908 hold buffers

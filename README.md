@@ -31,13 +31,13 @@ has measured the figure yet.
 | Utilization of the scan-inserted netlist | 50% | 49.9% at the floorplan (cells 20,625 um2, macros 15,601 um2), 52% placed | 010 at 7526646 |
 | Outline | 3:2 | die 335.34 x 223.56 um, core 331.0 x 219.2 um | 010 at 7526646 |
 | Setup at SS with OCV, placed | WNS no worse than -55 ps | -5.9 ps (TNS -6.3 ps) after setup repair at placement | 010 at 7526646 (4 threads) |
-| Setup at SS with OCV, signed off | 0 ps | not run (no routed database); -358.3 ps after the tree on the older run-006 placement | 009 |
-| Hold at SS and FF | 0 ps | -8.2 ps placed before hold repair; +9.2 ps after the tree and hold repair on the run-006 placement | 010; 009 |
+| Setup at SS with OCV, after the tree | 0 ps at sign-off | -78.5 ps (TNS -52,349 ps) after setup and hold repair in the flow, both corners loaded; not signed off | 013 on the run-010 placement, scripts of cc5f8c8 |
+| Hold at SS and FF | 0 ps | +9.8 ps after the tree and hold repair (4,902 hold buffers, margin 10 ps); not signed off | 013 |
 | Global-route overflow | 0 | 0 (36 min) | 008 on the run-006 placement |
 | Detailed routing | no violation | not completed: 110,831 violations after the first iteration, 34,312 after the second, stopped in the third | 008 on the run-006 placement |
 | SLVT share | at most 28% | 6.5% placed | 010 |
 | Flops behind clock gates | at least 90% | 90.2% of 21,814 flops after the tree | 005 (own `cell_mix`) |
-| Core-clock insertion, skew | 350 ps, 80 ps at SS | 339.6 ps and 48.9 ps with parasitics estimated from placement (own trunk); 498.1 and 125.8 ps with the tree builder | 009 and 007 on the placement of 006 (own `clock_tree`) |
+| Core-clock insertion, skew | 350 ps, 80 ps at SS | 338.9 ps and 54.2 ps with parasitics estimated from placement (own trunk, 22,996 sinks); 233.6 and 43.9 ps at FF | 013 (own `clock_tree` on the tree-stage database) |
 | Static IR drop per rail | at most 3% | not run with `signoff` (no feed points in run 005); OpenROAD's figure at the floorplan of the first RTL is not trusted | 001 |
 | Idle to full-load standard-cell power | at most 15% | not run: no routed netlist of the current RTL | |
 | No shape on V7, M8, V8, M9 | none | none in the GDS of run 005 (own `gds_layers`) | 005 |
@@ -46,9 +46,9 @@ has measured the figure yet.
 | One-range ACK (`bench_ack1_cycles`) | at most 10 cycles | 10 | CI bench at 4209fae |
 | Four-range ACK over 64 packets (`bench_ack64_cycles`) | at most 40 cycles | 26 | CI bench at 4209fae |
 | Records refused or stalled at one every two cycles (`bench_record_stall_cycles`) | 0 | 0 | CI bench at 4209fae |
-| Bench on the RTL | every run passes | 9 of 9 runs, 13 of 13 items | `make function` with the arming rounds of the `window` run |
-| Line and branch coverage | at least 90% | 99.1% lines (2,062 of 2,080), 96.7% branches (839 of 868) | `make function` with the arming rounds of the `window` run |
-| Mutants caught | at least 85% | 26 of 30 (86.7%, 15 of 20 control), four survivors explained under item 8 below | `make function` with the arming rounds of the `window` run |
+| Bench on the RTL | every run passes | 9 of 9 runs, 13 of 13 items | `make function` at e8f96a0 |
+| Line and branch coverage | at least 90% | 99.1% lines (2,062 of 2,080), 96.7% branches (839 of 868) | `make function` at e8f96a0 |
+| Mutants caught | at least 85% | 26 of 30 (86.7%, 15 of 20 control), four survivors explained under item 8 below | `make function` at e8f96a0 |
 | Protocol models | no error | both pass, seven broken variants fail | 218e69f |
 | `signoff run --early` on the placed database | PARTIAL with no failure | PARTIAL: placement, exceptions, constrained and sdc passed (96,608 timed endpoints) | 010 at 7526646 |
 | Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL, 12 checks passed, on the run-005 database finished without detailed routing | 005 |
