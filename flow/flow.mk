@@ -79,7 +79,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: cts grt route finish views signoff-files FORCE
+.PHONY: cts grt route finish views signoff-files route-picture FORCE
 
 # A placed database from elsewhere is taken as it is; only a missing one is built.
 $(PLACED_ODB) $(basename $(PLACED_ODB)).sdc:
@@ -148,3 +148,7 @@ $(VIEWS)/retx_slice_%.lib: $(RESULTS)/6_final.gds flow/write_views.tcl
 
 # the files that the sign-off configuration names
 signoff-files: $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+
+# routed layout picture from the GDS
+route-picture: $(RESULTS)/6_final.gds
+	RETX_GDS=$(RESULTS)/6_final.gds RETX_IMAGE=$(FLOW_WORK)/route.png $${PYTHON_EXE:-python3} flow/route_picture.py

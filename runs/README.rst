@@ -129,3 +129,11 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - not routed
      - not run
      - 4,908 hold buffers
+   * - `015 <015-route-of-run-013.rst>`_ routing of the run-013 tree, checkout of aeb5cf6, detailed routing capped
+     - global route; detailed route in its second iteration when recorded
+     - -78.5 after the tree (run 013)
+     - -52,349 after the tree
+     - +9.8 after hold repair
+     - 0
+     - 126,265 after iteration 0
+     - 55% after the tree

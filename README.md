@@ -13,11 +13,13 @@ registers are in `doc/interface.rst`, and the integration notes are in `doc/inte
 
 The picture is the placed design of run 010 (cells grey, SRAMs blue): the eight record banks in
 facing pairs across the middle, the rebuild queue at the west edge, the ACK buffer at the east edge
-and the connection-state SRAM in the south-east corner. No routed layout exists yet.
+and the connection-state SRAM in the south-east corner. No routed layout has finished at this
+commit; `flow/route_picture.py` draws one from the GDS once it has.
 
 **The design is not signed off.** The bench passes and placed timing is within its goal, but the
-netlist is more than three times the planned size, no detailed route has finished, and so no
-routed GDS, SPEF or full sign-off verdict exists.
+netlist is more than three times the planned size, setup after the clock tree misses by 78.5 ps,
+and the first detailed route (run 015, capped for time) had not finished at this commit, so no
+routed GDS, SPEF or full sign-off verdict is recorded here.
 
 ## Status
 
@@ -33,8 +35,8 @@ has measured the figure yet.
 | Setup at SS with OCV, placed | WNS no worse than -55 ps | -5.9 ps (TNS -6.3 ps) after setup repair at placement | 010 at 7526646 (4 threads) |
 | Setup at SS with OCV, after the tree | 0 ps at sign-off | -78.5 ps (TNS -52,349 ps) after setup and hold repair in the flow, both corners loaded; not signed off | 013 on the run-010 placement, scripts of cc5f8c8 |
 | Hold at SS and FF | 0 ps | +9.8 ps after the tree and hold repair (4,902 hold buffers, margin 10 ps); not signed off | 013 |
-| Global-route overflow | 0 | 0 (36 min) | 008 on the run-006 placement |
-| Detailed routing | no violation | not completed: 110,831 violations after the first iteration, 34,312 after the second, stopped in the third | 008 on the run-006 placement |
+| Global-route overflow | 0 | 0 (31 min at 8 threads, 2,037,052 um of wire) | 015 on the run-013 tree |
+| Detailed routing | no violation | not completed: 126,265 violations after the first iteration of a run capped for time, second iteration running at this commit; 110,831 and 34,312 after the first two on the older placement | 015; 008 |
 | SLVT share | at most 28% | 6.5% placed | 010 |
 | Flops behind clock gates | at least 90% | 90.2% of 21,814 flops after the tree | 005 (own `cell_mix`) |
 | Core-clock insertion, skew | 350 ps, 80 ps at SS | 338.9 ps and 54.2 ps with parasitics estimated from placement (own trunk, 22,996 sinks); 233.6 and 43.9 ps at FF | 013 (own `clock_tree` on the tree-stage database) |
@@ -66,17 +68,22 @@ and view scripts; the project's own sign-off scripts; and the CI layout check.
 
 Open, in order:
 
-1. Routing. No detailed route has finished. On the run-006 placement (run 008) global routing
-   had no overflow, and detailed routing went from 110,831 violations after its first iteration
-   to 34,312 after its second, at about 50 minutes and 28 GB an iteration, before it was
-   stopped. So there is no routed GDS, SPEF, DRC count, drop figure, power ratio or hand-off view
-   yet. Every check that the full run of 005 could not judge is listed in `signoff/pending`.
-2. Timing after the tree. Placed timing meets its goal (run 010), but on the older run-006
-   placement the tree of run 009 left -358.3 ps, most of it on clock-gate enables that now reach
-   copies of each gate spread over its flops, and on `scan_en` into the 2,865 gates. Setup repair
-   after the tree is on from this commit and has not yet been judged on the run-010 placement.
-3. Clock tree. The own trunk meets 350/80 ps on placement parasitics (339.6 and 48.9 ps), with
-   10 ps of margin on insertion that must hold after routing.
+1. Routing. Global routing of the run-013 tree had no overflow (run 015). Detailed routing,
+   capped to two iterations so that a first full sign-off verdict fits in a session, left
+   126,265 violations after its first iteration (24.5 min, 28.2 GB at 14 threads), most of them
+   end-of-line keep-outs on M2 and corner spacing on M3; the second was running at this commit.
+   No routed GDS, SPEF, DRC count, drop figure, power ratio or hand-off view is recorded yet, and
+   every check that the full run of 005 could not judge stays in `signoff/pending`.
+2. Timing after the tree. Run 013 ends the tree stage at -78.5 ps (TNS -52,349 ps) with hold
+   repaired. Every worst endpoint is the enable of a clock-gate copy (the intake's per-connection
+   `u_slot_gate` and `u_next_pn_gate`, the walker's `u_job_gate` and `u_report_gate`): a gate's
+   clock pin stands one leaf stage, about 100 ps at SS, ahead of the flops that launch its
+   enable, and the placement repair saw ideal clocks, so it never budgeted for that stage. The
+   next placement should see that stage, or the enables need a register of their own. The flow
+   SDC now times `scan_en` at nine core periods (the shift clock's stand-in), which no sign-off
+   mode times at the core period.
+3. Clock tree. The own trunk meets 350/80 ps on placement parasitics (338.9 and 54.2 ps at SS,
+   run 013), with 11 ps of margin on insertion that must hold after routing.
 4. Size. The netlist has 168,203 cells after synthesis at the lowest legal connection count
    (32), against the planned 50,000; the split lookup select of run 010 added about 13,000.
 5. Throughput of the loss detector. One serial engine needs about 14 cycles per ACK frame, so ACK
@@ -92,8 +99,8 @@ Open, in order:
    `workload` run fails with seed 5, a fault of the bench (during its fill of connection 30 it
    takes a descriptor of that connection while it holds four newly numbered packets of the same
    connection that it has not handed in, against the builder's contract, and then reports the
-   correct rebuilt number as falling); the intake's slot assertions fire at time 0 under random
-   initial values, because they are gated by the registered reset; a connection marked as
+   correct rebuilt number as falling); assertions in the intake (slot invariants) and the walker fire at
+   time 0 under random initial values, because they are gated by the registered reset; a connection marked as
    stalled when descriptor room drops between the housekeeping pick and its read is only
    released by a later walker free; housekeeping decides a quiet retire from a row read before
    its mark is granted. The `rebuild` run with seed 2, listed here before as a bench race, was
@@ -112,7 +119,10 @@ Open, in order:
    bit 1). Survivors 2, 3 and 23 change no port behaviour that the bench could reach: a second
    expiry candidate more than two below the largest, a pointer array that never holds 32
    entries, and a connection looked up again only while its oldest record is still unread.
-9. RTL freeze is not declared, and `runs/signoff.csv` has no recorded row.
+9. RTL freeze is not declared: the PTO-order miss (item 6) needs an RTL change, and the gate
+   enables of item 2 may need one. The renumberer fill count was fixed at 8d2e53a, after the
+   netlist that run 015 routes, so that route and its sign-off stand for the RTL of 7526646.
+   `runs/signoff.csv` has no recorded row.
 
 ## Required tools
 
@@ -136,4 +146,5 @@ at a fixed one. From a clean clone it takes about an hour, inside the
 GDS and SPEF, runs the full `signoff run` and then the project's own checks (`doc/signoff.rst`),
 and fails if any of them fails. Other targets: `make bench`, `make function`, `make model` (Murphi
 models, outside CI), `make synth`, `make floorplan`, `make place`, `make place-report`, `make cts`,
-`make grt`, `make route`, `make finish`, `make views`, `make drop`, `make bumps`, `make picture`.
+`make grt`, `make route`, `make finish`, `make views`, `make drop`, `make bumps`, `make picture`,
+`make route-picture`.
