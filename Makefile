@@ -28,7 +28,8 @@ early: place
 
 ci: function early check-floorplan
 
-# Sign-off of the final results, then the project's own checks on them. Every check runs; any failure fails the target.
+# Sign-off of the final results, with the project's own checks on them at the same time. Every check
+# runs; any failure fails the target. The own checks' output follows the verdict.
 FINAL = $(FLOW_WORK)/results/asap7/retx_slice/base
 PYTHON_EXE ?= python3
 
@@ -40,9 +41,19 @@ signoff/bumps.toml: $(FLOOR_ODB) flow/bumps.tcl
 	$(MAKE) bumps
 	cp $(FLOW_WORK)/bumps/bumps.toml $@
 
+.PHONY: own-checks
 signoff: signoff-files signoff/bumps.toml
+	@mkdir -p build/signoff
 	@status=0; \
+	$(MAKE) --no-print-directory own-checks > build/signoff/own-checks.log 2>&1 & own=$$!; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	wait $$own || status=1; \
+	echo "== own checks (build/signoff/own-checks.log)"; cat build/signoff/own-checks.log; \
+	exit $$status
+
+# the project's own checks on the final results
+own-checks: signoff-files
+	@status=0; \
 	RETX_NETLIST=$(FINAL)/6_final.v RETX_SCAN_ORDER=$(FLOW_WORK)/scan_chains.txt scripts/scan_shift.sh || status=1; \
 	RETX_NETLIST=$(FINAL)/1_2_yosys.v scripts/reset_known.sh || status=1; \
 	RETX_ODB=$(FINAL)/6_final.odb RETX_SPEF=$(FINAL)/6_final.spef scripts/clock_tree.sh || status=1; \

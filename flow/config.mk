@@ -112,5 +112,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 # the tree stage leaves out, and hold was repaired there with a margin.
 export SKIP_INCREMENTAL_REPAIR = $(if $(filter 1,$(RETX_GRT_REPAIR)),0,1)
 
+# detailed route: iteration 0 only, so that synthesis to sign-off fits in one working session
+# (run 015 took 67 min at 14 threads for iterations 0 and 1, run 017 34 min at 11 threads for
+# iteration 0, with 95,822 violations left). The capped route is judged as it is, violations and
+# all; DETAILED_ROUTE_END_ITERATION on the command line lets it run longer.
+export DETAILED_ROUTE_END_ITERATION ?= 0
+
 # finish
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

@@ -81,9 +81,12 @@ endef
 
 .PHONY: cts grt route finish views signoff-files route-picture FORCE
 
-# A placed database from elsewhere is taken as it is; only a missing one is built.
+# A placed database or netlist from elsewhere is taken as it is; only a missing one is built.
 $(PLACED_ODB) $(basename $(PLACED_ODB)).sdc:
 	$(MAKE) place
+
+$(RESULTS)/1_2_yosys.v:
+	$(MAKE) synth
 
 # clock tree
 cts: $(RESULTS)/4_cts.odb
