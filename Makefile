@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 8
 # --record on the full run writes its figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: all bench function model early ci signoff
+.PHONY: all bench function pto-order model early ci signoff
 
 all: place
 
@@ -17,6 +17,12 @@ bench:
 # bench, coverage and mutants, as CI runs them
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# PTO order case, outside the declared runs because the frozen RTL fails it (README, open item 5)
+pto-order: bench
+	@out=$$(build/signoff/bench/bench/obj/bench +verilator+seed+1 +test=pto_order +period_ns=1.111); \
+	echo "$$out" | grep "^BENCH"; \
+	echo "$$out" | grep -qx "BENCH PASS" && ! echo "$$out" | grep -q "BENCH FAIL"
 
 # Murphi models, outside CI
 model:

@@ -289,14 +289,21 @@ package retx_model_pkg;
       return verdict;
     endfunction
 
-    // record transferred on rec_
-    function record_verdict_e record_in(record_t rec);
+    // Record transferred on rec_. A record that the builder numbered on a low rec_ring_full within the
+    // headroom (kept) must be taken, so a window too close to call is taken as accepted for it, and a
+    // lost or acknowledged record on its slot must have been read already.
+    function record_verdict_e record_in(record_t rec, bit kept = 0);
       record_verdict_e verdict;
       int c;
       c = rec.conn;
       verdict = predict_record(c, rec.pn);
       if (pointers.exists(rec.buffer))
         error($sformatf("bench handed in buffer %06h twice", rec.buffer));
+      if (kept && verdict == RECORD_UNSURE)
+        verdict = RECORD_ACCEPT;
+      if (kept && verdict == RECORD_REFUSE)
+        error($sformatf("record conn %0d pn %0d numbered on a low rec_ring_full, but the window has no room", c,
+                        rec.pn));
       if (verdict == RECORD_UNSURE) begin
         error($sformatf("record conn %0d pn %0d: window too close to call", c, rec.pn));
         return verdict;
@@ -311,7 +318,8 @@ package retx_model_pkg;
       if (rec.pn >= next_pn[c]) begin
         slot_t old;
         old = slots[c][rec.pn % SLOTS];
-        if (old.state != SLOT_FREE && !(old.state == SLOT_LOST && lost_read(c, old.rec.pn)))
+        if (old.state != SLOT_FREE && !(old.state == SLOT_LOST && lost_read(c, old.rec.pn)) &&
+            !(kept && old.state inside {SLOT_LOST, SLOT_ACKED, SLOT_RETIRE}))
           error($sformatf("record conn %0d pn %0d lands on slot still holding pn %0d", c, rec.pn, old.rec.pn));
       end
       slots[c][rec.pn % SLOTS].state = SLOT_IN_FLIGHT;

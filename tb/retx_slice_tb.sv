@@ -325,6 +325,8 @@ module retx_slice_tb;
   // records
   offer_t directed_records[$];
   offer_t rebuilt_ready[$];
+  // buffers of records numbered on a low rec_ring_full within its headroom, which must be taken
+  bit flag_kept[logic [23:0]];
   bit offering = 0;
   offer_t offer;
   longint builder_next[CONNECTIONS];
@@ -378,6 +380,8 @@ module retx_slice_tb;
   int rel_percent;
   int cc_percent;
   handshake_t handshakes[$];
+  bit descriptor_log_on = 0;
+  handshake_t descriptor_log[$];
   longint previous_largest[CONNECTIONS];
   bit previous_largest_valid[CONNECTIONS];
   longint largest_changed[CONNECTIONS];
@@ -442,6 +446,7 @@ module retx_slice_tb;
   function automatic void bench_core_reset();
     model.reset();
     directed_records.delete();
+    flag_kept.delete();
     rebuilt_ready.delete();
     offering = 0;
     bench_state::beats.delete();
@@ -485,9 +490,21 @@ module retx_slice_tb;
     return rec;
   endfunction
 
+  // packets of c that the builder has numbered and not yet handed in
+  function automatic int numbered_unsent(int c);
+    int count;
+    count = (offering && offer.rec.conn == c) ? 1 : 0;
+    foreach (directed_records[i])
+      if (directed_records[i].rec.conn == c)
+        count++;
+    return count;
+  endfunction
+
   // a new packet the builder may number now
   function automatic bit may_number(int c);
     if (c >= connections || rec_ring_full[c] || awaiting_number[c] != 0 || rebuilt_waiting[c] != 0)
+      return 0;
+    if (numbered_unsent(c) != 0)
       return 0;
     if (record_hot(c) || model.clearing[c])
       return 0;
@@ -543,6 +560,7 @@ module retx_slice_tb;
   endfunction
 
   function automatic void record_step(output bit transfer, output int transfer_conn);
+    bit kept;
     transfer = 0;
     transfer_conn = -1;
     if (!offering) begin
@@ -586,7 +604,10 @@ module retx_slice_tb;
     if (verbose)
       note($sformatf("rec conn %0d pn %0d buffer %06h size %0d eliciting %0d", offer.rec.conn, offer.rec.pn,
                      offer.rec.buffer, offer.rec.size, offer.rec.eliciting));
-    if (model.record_in(offer.rec) == RECORD_REFUSE) begin
+    kept = flag_kept.exists(offer.rec.buffer);
+    if (kept)
+      flag_kept.delete(offer.rec.buffer);
+    if (model.record_in(offer.rec, kept) == RECORD_REFUSE) begin
       if (verbose)
         note("  refused");
       if (measure_stalls)
@@ -785,12 +806,12 @@ module retx_slice_tb;
       lengths[pn_length(pn, previous_largest_valid[c], previous_largest[c])] = 1;
   endfunction
 
+  // The builder takes a descriptor of c only once every packet of c that it has numbered has been
+  // handed in, rebuilt ones included
   function automatic bit descriptor_allowed(int c, bit record_now, int record_conn);
     if (rebuilt_waiting[c] != 0)
       return 0;
-    if (offering && offer.rec.conn == c)
-      return 0;
-    return 1;
+    return numbered_unsent(c) == 0;
   endfunction
 
   function automatic void rbd_step(bit record_now, int record_conn);
@@ -819,6 +840,8 @@ module retx_slice_tb;
       length_choices(c, entry.expected, entry.lengths);
     end
     handshakes.push_back(entry);
+    if (descriptor_log_on)
+      descriptor_log.push_back(entry);
     awaiting_number[c]++;
     last_event[c] = cycle;
   endfunction
@@ -1361,15 +1384,24 @@ module retx_slice_tb;
   endtask
 
   // Fill a connection as the builder may: number a packet at every low sample of its flag and hand it in
-  // four cycles later, the most the interface allows.
+  // four cycles later, the most the interface allows. The flag's headroom covers at most four numbered
+  // packets still to be handed in, so when the record port is slower than one a cycle the builder
+  // waits rather than number a fifth.
   task automatic fill_connection(int c, int limit, bit eliciting);
     int numbered;
     numbered = 0;
     while (numbered < limit) begin
       if (rec_ring_full[c] || record_hot(c))
         break;
+
+      // no new number while a descriptor's number or a rebuilt packet of c is still owed
+      if (awaiting_number[c] != 0 || rebuilt_waiting[c] != 0 || numbered_unsent(c) >= 4) begin
+        step(1);
+        continue;
+      end
       directed_records.push_back('{rec: make_record(c, builder_next[c], eliciting), not_before: cycle + 4,
                                    rebuilt: 0});
+      flag_kept[directed_records[directed_records.size() - 1].rec.buffer] = 1;
       builder_next[c]++;
       numbered++;
       step(1);
@@ -1377,6 +1409,13 @@ module retx_slice_tb;
     while (directed_records.size() > 0 || offering)
       step(1);
     step(4);
+  endtask
+
+  // A deadline left close by a dropped packet is served before a measurement fill, since the fill
+  // stops at a deadline and the measured ACK may not race it
+  task automatic wait_deadline(int c);
+    for (int i = 0; i < 2000 && ack_hot(c); i++)
+      step(1);
   endtask
 
   // run a connection through full windows acknowledged at once, so its numbers are well above zero
@@ -1541,12 +1580,14 @@ module retx_slice_tb;
     // count pauses for them
     measure_stalls = 0;
     advance_connection(connections - 2, 2);
+    wait_deadline(connections - 2);
     fill_connection(connections - 2, SLOTS, 1);
     measure_ack1(connections - 2, 31, ack1_worst);
     step(500);
 
     // four ranges over 64 numbers
     advance_connection(connections - 1, 3);
+    wait_deadline(connections - 1);
     fill_connection(connections - 1, SLOTS, 1);
     measure_ack64(connections - 1, ack64);
     measure_stalls = 1;
@@ -2213,21 +2254,54 @@ module retx_slice_tb;
   // ---------------------------------------------------------------------------------------------
   // window, flag and PTO
 
-  // Two connections wait for their first PTO arming since reset while the loss detector evaluates
-  // a frame. With a PTO of one time unit both deadlines pass before either is armed, so the losses
-  // must come lowest connection first, as from deadlines set when the records arrived. The pair is
-  // then armed again three times, with the frame a cycle later each time, because arming starts
-  // above the connection armed last and an error there shows only at some cycles of the pick.
-  task automatic first_arming_order(int offset);
+  // Connections wait for their first PTO arming while the loss detector evaluates a frame. With a
+  // PTO of one time unit every deadline passes before it is armed, so the losses must come lowest
+  // connection first, as from deadlines set when the records arrived. This is repeated three times
+  // with the frame a cycle later each time, because arming starts above the connection armed last and
+  // an error there shows only at some cycles of the pick. A lead connection (none when negative) is
+  // armed and loses its PTO packet ahead of every round, so that arming starts above it.
+  function automatic string list_text(int values[$]);
+    string text;
+    text = "";
+    foreach (values[i])
+      text = {text, (i == 0) ? "" : " then ", $sformatf("%0d", values[i])};
+    return (values.size() == 0) ? "none" : text;
+  endfunction
+
+  task automatic first_arming_order(int offset, int lead, int order_conn[$]);
     longint expiries;
-    longint first[2];
-    int order_conn[2];
-    order_conn = '{1, 5};
+    int rebuilt_conn[$];
+    longint first[$];
+    rebuilt_conn = order_conn;
+    if (lead >= 0)
+      rebuilt_conn.push_back(lead);
     configure(0, 1, 0);
     rbd_percent = 0;
 
     for (int round = 0; round < 4; round++) begin
       longint pn;
+
+      // Each PTO doubles the next one, and later rounds would then arm every connection before any
+      // deadline passes. An ACK of an ACK-only record sets the count back without an RTT sample.
+      foreach (rebuilt_conn[i])
+        send_records(rebuilt_conn[i], 1, 0);
+      wait_units(1);
+      foreach (rebuilt_conn[i])
+        ack_span(rebuilt_conn[i], builder_next[rebuilt_conn[i]] - 1, builder_next[rebuilt_conn[i]] - 1, 0);
+
+      // A record that meets its connection's evaluation is made due at once rather than armed, so
+      // the evaluations of these frames end first
+      settle(20);
+      wait_units(8);
+
+      if (lead >= 0) begin
+        expiries = model.counters.pto_expiries;
+        send_records(lead, 1, 1);
+        for (int i = 0; i < 600 && model.counters.pto_expiries == expiries; i++)
+          step(1);
+        if (model.counters.pto_expiries == expiries)
+          fail($sformatf("round %0d: no PTO loss on lead connection %0d", round, lead));
+      end
       pn = builder_next[10];
       send_record_at(10, pn, 0);
       wait_units(2);
@@ -2240,31 +2314,69 @@ module retx_slice_tb;
       foreach (order_conn[i])
         directed_records.push_back('{rec: make_record(order_conn[i], builder_next[order_conn[i]]++, 1), not_before: 0,
                                      rebuilt: 0});
-      for (int i = 0; i < 600 && model.counters.pto_expiries < expiries + 2; i++)
+      for (int i = 0; i < 600 && model.counters.pto_expiries < expiries + order_conn.size(); i++)
         step(1);
       loss_watch = 0;
-      if (loss_order.size() != 2)
-        fail($sformatf("round %0d: %0d PTO losses after records on connections 1 and 5 with a PTO due at once",
-                       round, loss_order.size()));
-      else if (loss_order[0] != 1 || loss_order[1] != 5)
-        fail($sformatf("round %0d: PTO losses of connections 1 and 5, due together, came as %0d then %0d",
-                       round, loss_order[0], loss_order[1]));
+      if (loss_order != order_conn)
+        fail($sformatf("lead %0d, round %0d: PTO losses of connections %s, due together, came as %s, not lowest first",
+                       lead, round, list_text(order_conn), list_text(loss_order)));
     end
 
     // rebuild all under the usual configuration and acknowledge the rebuilt packets
     configure(40, 4, 8);
     rbd_percent = 100;
-    foreach (order_conn[i])
-      first[i] = builder_next[order_conn[i]];
+    foreach (rebuilt_conn[i])
+      first.push_back(builder_next[rebuilt_conn[i]]);
     for (int i = 0; i < 3000; i++) begin
-      if (model.lost_list[1].size() == 0 && model.lost_list[5].size() == 0 && handshakes.size() == 0 &&
-          rebuilt_ready.size() == 0 && !offering)
+      bit waiting;
+      waiting = handshakes.size() != 0 || rebuilt_ready.size() != 0 || offering;
+      foreach (rebuilt_conn[k])
+        waiting |= model.lost_list[rebuilt_conn[k]].size() != 0;
+      if (!waiting)
         break;
       step(1);
     end
     wait_units(4);
-    foreach (order_conn[i])
-      ack_span(order_conn[i], first[i], builder_next[order_conn[i]] - 1, 0);
+    foreach (rebuilt_conn[i])
+      ack_span(rebuilt_conn[i], first[i], builder_next[rebuilt_conn[i]] - 1, 0);
+    settle(50);
+  endtask
+
+  // Connection 7 holds a PTO deadline far ahead while connection 8's comes due at once and frames of
+  // connection 10 keep evaluations waiting. Connection 8 must lose its PTO packet within the bench's
+  // limit, which it cannot if a deadline that is not due keeps taking the expiry turns.
+  task automatic far_deadline_beside_backlog();
+    longint expiries;
+    longint first;
+    longint far_pn;
+    far_pn = builder_next[7];
+    send_records(7, 1, 1);
+    send_records(10, 12, 0);
+    wait_units(4);
+    configure(0, 1, 0);
+    rbd_percent = 0;
+    expiries = model.counters.pto_expiries;
+    for (longint pn = builder_next[10] - 12; pn < builder_next[10]; pn++)
+      queue_beat(10, 1, 1, pn, 0, 1, '{0, 0, 0, 0}, '{0, 0, 0, 0}, 0);
+    send_records(8, 1, 1);
+    for (int i = 0; i < 600 && model.counters.pto_expiries == expiries; i++)
+      step(1);
+    if (model.counters.pto_expiries == expiries)
+      fail("conn 8: no PTO loss beside a far deadline on conn 7 and a backlog of frames");
+    wait_beats();
+
+    // rebuild under the usual configuration and acknowledge everything
+    configure(40, 4, 8);
+    rbd_percent = 100;
+    first = builder_next[8];
+    for (int i = 0; i < 3000; i++) begin
+      if (model.lost_list[8].size() == 0 && handshakes.size() == 0 && rebuilt_ready.size() == 0 && !offering)
+        break;
+      step(1);
+    end
+    wait_units(4);
+    ack_span(8, first, builder_next[8] - 1, 0);
+    ack_span(7, far_pn, far_pn, 0);
     settle(50);
   endtask
 
@@ -2316,7 +2428,8 @@ module retx_slice_tb;
 
   task automatic run_window();
     directed_setup();
-    first_arming_order(10);
+    first_arming_order(10, -1, '{1, 5, 9});
+    far_deadline_beside_backlog();
 
     // records handed in up to four cycles after the last low flag are all taken
     ring_watch_conn = 20;
@@ -2423,6 +2536,15 @@ module retx_slice_tb;
     check_rtt(24);
   endtask
 
+  // PTO deadlines due together on connections 1 and 5, with connection 3 armed just before them
+  task automatic run_pto_order();
+    directed_setup();
+    first_arming_order(10, 3, '{1, 5});
+    drain(20000);
+    check_byte_sums();
+    check_counters();
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // rebuilds, numbering and the per-connection clear
 
@@ -2431,6 +2553,84 @@ module retx_slice_tb;
     top = model.next_pn[c] - 1;
     queue_beat(c, 1, 1, top, 0, 4, '{0, 5, 5, 5}, '{0, 0, 0, 0}, 0);
     wait_beats();
+  endtask
+
+  // Fill c and acknowledge only its top three numbers, so that the packet threshold takes every other
+  // record in one frame. The lost records, oldest first, are added to `lost`.
+  task automatic lose_below_top(int c, ref record_t lost[$]);
+    longint top;
+    fill_connection(c, SLOTS, 1);
+    top = model.next_pn[c] - 1;
+    queue_beat(c, 1, 1, top, 0, 1, '{0, 0, 0, 0}, '{2, 0, 0, 0}, 0);
+    wait_beats();
+    foreach (model.lost_list[c][i])
+      lost.push_back(model.record_at(c, model.lost_list[c][i]));
+    settle(300);
+  endtask
+
+  // The builder is held while the rebuild queue's pointers pass entry 511. Each connection's losses
+  // queue as one run before the next connection loses anything, so after the release the descriptors
+  // must leave once each, in exactly that order, with their records' fields.
+  task automatic held_queue_wrap();
+    record_t expected[$];
+    record_t unused[$];
+    int position;
+    int c;
+
+    // No descriptor has been discarded in this run yet, so the queue's write position is the count
+    // sent. Bring it past the middle with the builder taking everything.
+    c = 6;
+    position = int'(model.counters.descriptors_sent % QUEUE_DEPTH);
+    while ((position < QUEUE_DEPTH / 2 || position > QUEUE_DEPTH - 2 * SLOTS) && c < 28) begin
+      lose_below_top(c, unused);
+      for (int i = 0; i < 4000 && (handshakes.size() > 0 || rebuilt_ready.size() > 0 || offering ||
+                                   model.lost_list[c].size() > 0); i++)
+        step(1);
+      position = int'(model.counters.descriptors_sent % QUEUE_DEPTH);
+      c++;
+    end
+    drain(30000);
+    position = int'(model.counters.descriptors_sent % QUEUE_DEPTH);
+
+    // held until the queue has wrapped and a further window has queued behind the wrap
+    rbd_percent = 0;
+    c = 6;
+    while (position + expected.size() < QUEUE_DEPTH + SLOTS && c < 28) begin
+      lose_below_top(c, expected);
+      c++;
+    end
+    if (position + expected.size() < QUEUE_DEPTH + SLOTS)
+      fail($sformatf("bench: %0d descriptors held from queue entry %0d do not wrap the queue", expected.size(),
+                     position));
+    note($sformatf("%0d descriptors held from queue entry %0d on, %0d sent before", expected.size(), position,
+                   model.counters.descriptors_sent));
+    if (!rbd_valid)
+      fail("no descriptor presented while the builder is held");
+    if (model.counters.descriptors_sent % QUEUE_DEPTH != position)
+      fail("bench: a descriptor was taken while the builder was held");
+
+    descriptor_log.delete();
+    descriptor_log_on = 1;
+    rbd_percent = 100;
+    for (int i = 0; i < 8000 && descriptor_log.size() < expected.size(); i++)
+      step(1);
+    descriptor_log_on = 0;
+    if (descriptor_log.size() < expected.size())
+      fail($sformatf("%0d of %0d held descriptors came out after the release", descriptor_log.size(),
+                     expected.size()));
+    foreach (expected[i]) begin
+      if (i >= descriptor_log.size())
+        break;
+      if (descriptor_log[i].conn != expected[i].conn || descriptor_log[i].buffer != expected[i].buffer ||
+          descriptor_log[i].offset != expected[i].offset || descriptor_log[i].size != expected[i].size) begin
+        fail($sformatf("held descriptor %0d is conn %0d (%06h %04h %0d), not conn %0d pn %0d (%06h %04h %0d)",
+                       i, descriptor_log[i].conn, descriptor_log[i].buffer, descriptor_log[i].offset,
+                       descriptor_log[i].size, expected[i].conn, expected[i].pn, expected[i].buffer,
+                       expected[i].offset, expected[i].size));
+        break;
+      end
+    end
+    drain(40000);
   endtask
 
   // A CLEAR written right after a record of an idle connection meets the PTO arming of that record.
@@ -2520,6 +2720,11 @@ module retx_slice_tb;
       lose_most(c);
     end
     wait_units(4);
+
+    // The fills take about as long as the PTO of connections 28 and 29, so a deadline that has come
+    // due is served before their ACKs, rather than raced by them
+    for (int i = 0; i < 1000 && (model.may_expire(28, now) || model.may_expire(29, now)); i++)
+      step(1);
     begin
       longint started_at;
       started_at = cycle;
@@ -2530,6 +2735,7 @@ module retx_slice_tb;
     end
     rbd_percent = 100;
     drain(40000);
+    held_queue_wrap();
 
     // per-connection clear with descriptors queued behind another connection's
     rbd_percent = 0;
@@ -2627,7 +2833,7 @@ module retx_slice_tb;
     wait_core_ready();
 
     if (!(test inside {"workload", "registers", "reset_core", "reset_fabric", "reset_both", "loss", "window",
-                       "rebuild"})) begin
+                       "pto_order", "rebuild"})) begin
       fail($sformatf("unknown test %s", test));
     end else begin
       bench_state::started = 1;
@@ -2704,6 +2910,15 @@ module retx_slice_tb;
       #10;
     if (test == "window") begin
       run_window();
+      bench_state::finished = 1;
+    end
+  end
+
+  initial begin
+    while (!bench_state::started)
+      #10;
+    if (test == "pto_order") begin
+      run_pto_order();
       bench_state::finished = 1;
     end
   end
