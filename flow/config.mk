@@ -101,10 +101,13 @@ export RETX_CLUSTER_SIZE = 16
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 	-buf_list "BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL" -root_buf BUFx24_ASAP7_75t_SL \
 	-sink_clustering_size 16 -sink_clustering_max_diameter 25 -distance_between_buffers 80
-# Setup repair, at placement and after the tree, covers the worst 5% of failing endpoints, without
-# gate cloning. RETX_CTS_SETUP_REPAIR = 0 leaves it out after the tree. Hold repair always runs.
+# Setup repair at placement covers the worst 5% of failing endpoints, without gate cloning.
+# After the tree only hold is repaired unless RETX_CTS_SETUP_REPAIR = 1. In run 017 the setup
+# repair after the tree took most of 1 h 44 min at 4 threads for -231.6 to -54.9 ps, hold repair
+# gave 100 ps of it back, and on global-route parasitics the design read -368.5 ps all the same,
+# so setup after the tree is left to the repair after global routing (RETX_GRT_REPAIR = 1, below).
 export TNS_END_PERCENT = 5
-export RETX_CTS_SETUP_REPAIR ?= 1
+export RETX_CTS_SETUP_REPAIR ?= 0
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
