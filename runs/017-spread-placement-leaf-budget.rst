@@ -34,8 +34,8 @@ run 016 and ``TNS_END_PERCENT=0`` for the tree stage.
      - 1,137 s, to -6.1 ps
      - 1,820 s, to -28.5 ps (TNS -222.6 ps), budget included
    * - Tree, before repair
-     - -310.8 ps; latency 148.7 to 330.7 ps
-     - -231.6 ps; latency 149.6 to 345.4 ps
+     - -310.8 ps; latency 148.7 to 330.7 ps (both corners mixed, see below)
+     - -231.6 ps; latency 149.6 to 345.4 ps (both corners mixed; 229.7 to 345.4 ps at SS)
    * - Tree, during repair at iteration 1,080
      - -95.4 ps (TNS -45,559 ps)
      - -60.0 ps (TNS -25,879 ps)
@@ -57,9 +57,11 @@ the buffers repair, so the functional path pays for the scan path. The repair ru
 ``-allow_setup_violations``. The hold repair needs to buffer the scan input alone, or the chains
 need their own hook-up from each flop.
 
-The sinks with the lowest latency in both runs are flops of ``u_record_intake.g_conn[*].largest_q``
-(about 150 ps, against 230 ps and more for the rest), which sets most of the spread; why their
-leaf stage is short has not been traced yet.
+The latency ranges above come from a session with both corners loaded, and their low ends are
+fast-corner figures. Taken one corner at a time on run 017's ``4_cts.odb``, SS
+reads 229.7 to 345.4 ps and FF 149.6 to 236.8 ps. An earlier version of this record took the
+150 ps of the ``u_record_intake.g_conn[*].largest_q`` flops for a short leaf stage at SS; it is
+their fast-corner latency.
 
 Global routing
 --------------
