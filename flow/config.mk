@@ -46,6 +46,10 @@ export SETUP_SLACK_MARGIN = 0
 # floorplan
 export RETX_UTILIZATION = 0.50
 export RETX_ASPECT = 1.5
+# The outline is fixed at run 015's, whose scan-inserted netlist filled 49.9% of the core. Sized
+# from utilization, the frozen RTL's larger netlist gave run 019 a die of 75,130 um2, over the
+# goal of 75,000 um2.
+export RETX_DIE_HEIGHT = 223.56
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_size.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl

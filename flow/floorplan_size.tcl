@@ -37,6 +37,11 @@ set b [expr {-2.0 * $margin * (1.0 + $aspect)}]
 set c [expr {4.0 * $margin * $margin - $core_target}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
+# A fixed outline overrides the one from utilization.
+if {[info exists ::env(RETX_DIE_HEIGHT)] && $::env(RETX_DIE_HEIGHT) ne ""} {
+    set die_height $::env(RETX_DIE_HEIGHT)
+}
+
 # Round the die height up to whole rows inside the margin and a 4 nm step, so that 3:2 stays on the grid.
 set row_height 0.270
 set rows [expr {int(ceil(($die_height - 2.0 * $margin) / $row_height))}]
