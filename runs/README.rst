@@ -153,3 +153,27 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - 0
      - 95,822 after iteration 0 (run 015: 126,265)
      - 5,594 hold buffers; 2,073,368 um of wire
+   * - `019 <019-first-make-signoff.rst>`_ first ``make signoff`` from a clean clone (0bf4808, tree stage as c039e4a), frozen RTL
+     - detailed route capped at iteration 0; GDS; full sign-off run
+     - -22.8 placed; -291.2 after the tree; -584.6 on global-route parasitics; -636.9 routed and extracted (sign-off: SS -636.93, TT -268.1, FF -95.4)
+     - -143.6 placed; -2,763,010 on global-route parasitics; -3,208,800 routed
+     - +9.9 after the tree; -46.3 on global-route parasitics; -105.5 routed (sign-off: SS -48.0, FF -105.5)
+     - 0
+     - 92,695 after iteration 0; sign-off drc 3 of 22 rules, lvs 3,033 shorts
+     - die 335.7 x 223.8 um (75,151 um2); 155,980 cells, buffers and ties aside; 5,421 hold buffers
+   * - `021 <021-scan-input-isolation.rst>`_ scan inputs isolated before hold repair, run 019's placement (run 020 on run 017's placement stopped without a result)
+     - global route
+     - -280.8 after the tree; -605.1 on global-route parasitics
+     - -3,259,174 on global-route parasitics
+     - -32.3 on global-route parasitics
+     - 0
+     - not run
+     - 4,092 isolation cells and 1,754 hold buffers
+   * - `022 <022-bank-channel-regions.rst>`_ bank channels as regions for their own pair, from run 019's floorplan, judged without a tree
+     - global route of the placement (no tree)
+     - -45.9 placed; -258.7 on global-route parasitics (run 019's placement on the same probe: -388.1)
+     - -16,839 placed; -162,101 on global-route parasitics (-1,352,007)
+     - -72.8 with ideal clocks
+     - 0
+     - not run
+     - 1,901,887 um of global-route wire
