@@ -10,3 +10,10 @@ source $::env(RETX_CONSTRAINTS)/retx_slice.sdc
 # iterations), paths that no sign-off mode times at 1,111 ps.
 set_multicycle_path -setup 9 -from [get_ports scan_en]
 set_multicycle_path -hold 8 -from [get_ports scan_en]
+
+# scan_en also reaches the SE pins of the fabric-clock flops in u_ahb_registers. That path crosses
+# from core_clk, the clock of its input delay, to hclk, so the shared core-to-fabric max delay
+# (1,000 ps) applies, and a max delay outranks a multicycle: 136 SE pins failed in every flow
+# report of run 017 though no sign-off mode times them. A max delay from the port outranks the
+# clock-wide one, so it gives those pins the same nine core periods as the multicycle above.
+set_max_delay -ignore_clock_latency 9999 -from [get_ports scan_en] -to [get_clocks hclk]
