@@ -126,10 +126,11 @@ Open, in order:
    both the logic and the next scan input cost functional paths; isolating the scan inputs
    first (run 021) gained 10 ps at the tree stage but lost 20 ps on global-route parasitics,
    so it is not in the flow. The tree stage no longer repairs setup (c039e4a), since in run 017
-   that repair took most of 1 h 44 min and hold repair gave 100 ps of it back. The flow
-   constraints also let the core-to-fabric max delay override the scan-enable multicycle, so
-   136 scan-enable pins of the AHB registers fail in every flow report although no sign-off
-   mode times them.
+   that repair took most of 1 h 44 min and hold repair gave 100 ps of it back. Until d84e127
+   the flow constraints let the core-to-fabric max delay override the scan-enable multicycle,
+   so 136 scan-enable pins of the AHB registers failed in every flow report although no
+   sign-off mode times them. A max delay from `scan_en` to the fabric clock now gives them
+   the multicycle's nine core periods.
 5. PTO order. Arming is lazy and round-robin from the last connection armed, and an expiry can
    run between two arming jobs, so two deadlines due together can be served highest first,
    against the interface's lowest-first rule. The bench's `pto_order` case arms connection 3
