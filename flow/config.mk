@@ -70,7 +70,8 @@ export REMOVE_ABC_BUFFERS = 1
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export RETX_SCAN_STITCH_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 # Timing-driven placement and the repair after it see the tree's leaf stage (leaf_budget.tcl).
 export RETX_LEAF_BUDGET_TCL = $(FLOW_DIR)/leaf_budget.tcl
 export PRE_GLOBAL_PLACE_TCL = $(RETX_LEAF_BUDGET_TCL)
@@ -79,6 +80,16 @@ export RETX_LEAF_BUDGET = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export RETX_SCAN_ORDER = $(WORK_HOME)/scan_chains.txt
 export SKIP_REPORT_METRICS = 1
+
+# Bank channels: with RETX_BANK_CHANNELS = 1, each channel between facing banks is kept for that
+# pair's own logic from global placement through the tree stage (bank_channels.tcl). Cells that a
+# later step leaves in the bank row join their pair's channel or leave the row before each
+# legalization.
+export RETX_BANK_CHANNELS ?= 0
+export RETX_BANK_CHANNELS_TCL = $(FLOW_DIR)/bank_channels.tcl
+ifeq ($(RETX_BANK_CHANNELS),1)
+export PRE_DETAIL_PLACE_TCL = $(RETX_BANK_CHANNELS_TCL)
+endif
 
 # clock tree
 # The core clock gets a tree of our own (cts_setup.tcl): a root buffer under the

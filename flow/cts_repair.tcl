@@ -18,6 +18,9 @@ source $::env(RETX_FLOW_SDC)
 
 # The gate copies load each enable net with up to 70 more gates, which the placement's repair never saw.
 repair_design
+if {$::env(RETX_BANK_CHANNELS)} {
+    source $::env(RETX_BANK_CHANNELS_TCL)
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -34,6 +37,9 @@ if {$::env(RETX_CTS_SETUP_REPAIR)} {
 }
 # Hold is repaired even where setup fails as well, because a setup miss is for the RTL to close.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
+if {$::env(RETX_BANK_CHANNELS)} {
+    source $::env(RETX_BANK_CHANNELS_TCL)
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

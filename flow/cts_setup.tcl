@@ -40,6 +40,22 @@ proc split_group {pins span count} {
         [split_group [lrange $sorted $half end] $span $count]]
 }
 
+# With the bank channels kept, the flops of each channel get leaf drivers of their own, which can
+# then stand in the channel and join its pair.
+proc leaf_groups {pins span count} {
+    if {!$::env(RETX_BANK_CHANNELS)} { return [split_group $pins $span $count] }
+    set parts [dict create]
+    foreach pin $pins {
+        set group [[[lindex $pin 0] getInst] getGroup]
+        dict lappend parts [expr {$group eq "NULL" ? "" : [$group getName]}] $pin
+    }
+    set groups {}
+    foreach part [dict values $parts] {
+        set groups [concat $groups [split_group $part $span $count]]
+    }
+    return $groups
+}
+
 proc centre {pins} {
     set x 0
     set y 0
@@ -108,7 +124,7 @@ foreach gate $gates {
     }
     if {![llength $pins]} continue
     $gate swapMaster $gate_master
-    set groups [split_group $pins $gate_span $gate_flops]
+    set groups [leaf_groups $pins $gate_span $gate_flops]
 
     lassign [centre [lindex $groups 0]] x y
     place_at $gate $x $y
@@ -140,7 +156,7 @@ utl::info FLW 1010 "clock gates: [llength $gates] placed at their flops, $copies
 # that every flop sits one driver below the trunk.
 set flop_master [master $::env(RETX_LEAF_DRIVER)]
 set index 0
-foreach group [split_group $flops $gate_span $gate_flops] {
+foreach group [leaf_groups $flops $gate_span $gate_flops] {
     incr index
     set driver [odb::dbInst_create $block $flop_master "core_clk_leaf_driver_$index"]
     set net [new_net "core_clk_leaf_$index"]
@@ -312,5 +328,13 @@ while {[llength $nets]} {
     }
 }
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $fabric_nets]]
+
+# The tree builder adds cells only to the fabric clock, in the north band, so the core tree's new
+# cells join their pair or leave the bank row here, before the stage's first legalization. Note that
+# a trunk buffer whose cut mixes a channel with cells beside the row has to leave the row, and its
+# net then crosses the row (up to 125 um on run 022's placement).
+if {$::env(RETX_BANK_CHANNELS)} {
+    source $::env(RETX_BANK_CHANNELS_TCL)
+}
 
 global_connect

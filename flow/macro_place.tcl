@@ -170,3 +170,17 @@ foreach channel $channels {
         $blockage setSoft
     }
 }
+
+# Bank channels: each facing pair's channel is kept for that pair's own read and write logic.
+# Anything else placed there, through logic or a repair buffer, can only leave the row over four
+# SRAMs on M5 to M7, since M1 to M4 are blocked over the macros and M6 carries the straps, and such
+# nets routed up to 3.4 times their Steiner length in run 017. Global placement keeps out of the
+# channels entirely, under a hard blockage, and afterwards bank_channels.tcl turns each into an
+# exclusive region holding the pair's logic. With the regions in place during global placement,
+# its timing-driven passes ran at the first iteration, because the overflow that it compares is
+# averaged over the regions, and the placement came out 24% longer.
+for {set pair 0} {$pair < 4 && $::env(RETX_BANK_CHANNELS)} {incr pair} {
+    set even_box [[dict get $roles bank[expr {2 * $pair}]] getBBox]
+    set odd_box [[dict get $roles bank[expr {2 * $pair + 1}]] getBBox]
+    odb::dbBlockage_create $block [$even_box xMax] [$even_box yMin] [$odd_box xMin] [$even_box yMax]
+}

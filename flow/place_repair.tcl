@@ -7,6 +7,9 @@ report_worst_slack -max -digits 1
 log_cmd repair_timing -setup -skip_gate_cloning -repair_tns $::env(TNS_END_PERCENT)
 
 # legalize the resized cells
+if {$::env(RETX_BANK_CHANNELS)} {
+    source $::env(RETX_BANK_CHANNELS_TCL)
+}
 detailed_placement
 optimize_mirroring
 utl::info FLW 1020 "Placement violations after repair [check_placement -verbose]."

@@ -54,4 +54,5 @@ the channels, and its legalizations and the repair after global routing would ha
 regions too. None of that has been written or run, and detailed routing of the channel ends,
 through which every SRAM net of a pair now enters, has not been tried. Placing the regions during
 global placement failed first (GPL-0304, then DPL-0036 on 435 cells, and -558.5 ps before
-repair), which is why they are made after it. The scripts of the variant are not committed.
+repair), which is why they are made after it. The scripts came into the flow with run 024,
+behind ``RETX_BANK_CHANNELS``.

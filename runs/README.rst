@@ -177,3 +177,11 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - 0
      - not run
      - 1,901,887 um of global-route wire
+   * - `024 <024-bank-channels-through-tree.rst>`_ bank channels kept through the tree stage (``RETX_BANK_CHANNELS=1``), run 022's placement
+     - global route
+     - -408.3 after the tree; -501.4 on global-route parasitics (run 019: -291.2 and -584.6)
+     - -792,524 after the tree; -906,894 on global-route parasitics (run 019: -2,763,010)
+     - +9.2 after the tree; +18.4 on global-route parasitics
+     - 0
+     - not run
+     - 4,872 hold buffers; 2,158,891 um of global-route wire
