@@ -111,6 +111,11 @@ export RETX_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export RETX_TRUNK_HALVES = 2
 # Trunk buffers from this level up stand outside the SRAM macros' row (cts_setup.tcl).
 export RETX_TRUNK_BAND_LEVEL = 3
+# Gaps between row macros narrower than this are channels, which no trunk buffer or trunk wire enters
+# sideways (cts_channels.tcl).
+export RETX_CHANNEL_WIDTH = 30
+# At most this many leaf drivers a cluster buffer: the trunk gets as many levels of four as that
+# needs, and a part above it is split between two cluster buffers (cts_channels.tcl).
 export RETX_CLUSTER_SIZE = 16
 # repair_timing after the tree can stop with ODB-0445 on the tree's non-default rules, so the tree has none.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \

@@ -253,12 +253,16 @@ proc trunk_buffer {pins x y level} {
     [$buffer findITerm Y] connect $net
     if {[regexp {^level(\d+)$} $level -> depth] && $depth >= $::env(RETX_TRUNK_BAND_LEVEL)} {
         lassign [off_band $x $y] x y
+    } else {
+        lassign [off_channels $x $y] x y
     }
     place_at $buffer {*}[off_macros $x $y]
     return [pin_location [$buffer findITerm A]]
 }
 
 proc halves {pins} {
+    set row_cut [row_halves $pins]
+    if {[llength $row_cut]} { return $row_cut }
     set xs [lmap pin $pins { lindex $pin 1 }]
     set ys [lmap pin $pins { lindex $pin 2 }]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -282,6 +286,9 @@ proc build_level {pins branching} {
     if {[lindex $branching 0] == 4} {
         set parts [concat [halves [lindex $parts 0]] [halves [lindex $parts 1]]]
     }
+    if {![llength $rest]} {
+        set parts [concat {*}[lmap part $parts { cluster_parts $part }]]
+    }
     set children [lmap part $parts { build_level $part $rest }]
     set xs [lmap pin $children { lindex $pin 1 }]
     set ys [lmap pin $children { lindex $pin 2 }]
@@ -289,6 +296,12 @@ proc build_level {pins branching} {
     set y [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
     return [trunk_buffer $children $x $y level[llength $branching]]
 }
+
+# channels of the row, and the fabric clock's gates (cts_channels.tcl)
+source [file join [file dirname [info script]] cts_channels.tcl]
+lappend leaf_drivers {*}[split_across_row $leaf_drivers]
+set leaf_drivers [lmap pin $leaf_drivers { channel_mouth $pin }]
+split_fabric_gates
 
 # RETX_TRUNK_HALVES levels of two, then levels of four until a cluster holds at most
 # RETX_CLUSTER_SIZE leaf drivers
@@ -314,20 +327,10 @@ foreach iterm [$root_net getITerms] {
 [$root findITerm A] connect $root_net
 utl::info FLW 1013 "clock trunk: $::trunk_count buffers, [expr {[llength $branching] + 2}] levels above the leaf drivers (branching $branching)"
 
-# The tree builder then builds only the fabric clock: its root net and every net behind its gates.
-set fabric_nets {}
-set nets [list [[$block findBTerm hclk] getNet]]
-while {[llength $nets]} {
-    set nets [lassign $nets net]
-    lappend fabric_nets [$net getName]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
-            lappend nets [[$inst findITerm GCLK] getNet]
-        }
-    }
-}
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $fabric_nets]]
+# The tree builder then builds only the fabric clock, up to its gates and ungated flops. Each gate
+# drives its own flops, as on the core clock (split_fabric_gates).
+set fabric_root [[[$block findBTerm hclk] getNet] getName]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $fabric_root]]
 
 # The tree builder adds cells only to the fabric clock, in the north band, so the core tree's new
 # cells join their pair or leave the bank row here, before the stage's first legalization. Note that

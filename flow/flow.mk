@@ -91,7 +91,7 @@ $(RESULTS)/1_2_yosys.v:
 # clock tree
 cts: $(RESULTS)/4_cts.odb
 
-$(STAMPS)/cts.md5: $(PLACED_ODB) $(basename $(PLACED_ODB)).sdc flow/cts_setup.tcl flow/cts_repair.tcl flow/bank_channels.tcl $(FLOW_SCRIPTS) FORCE
+$(STAMPS)/cts.md5: $(PLACED_ODB) $(basename $(PLACED_ODB)).sdc flow/cts_setup.tcl flow/cts_repair.tcl flow/bank_channels.tcl flow/cts_channels.tcl $(FLOW_SCRIPTS) FORCE
 	$(checksum)
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.md5

@@ -185,3 +185,11 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - 0
      - not run
      - 4,872 hold buffers; 2,158,891 um of global-route wire
+   * - `025 <025-clock-trunk-channels.rst>`_ clock trunk kept out of the bank channels, fabric gates copied at their flops, run 019's placement
+     - global route
+     - -228.5 after the tree (run 019: -291.2)
+     - -103,898 after the tree (run 019: -188,742)
+     - +9.6 after the tree
+     - 0
+     - not run
+     - 5,272 hold buffers, 472 trunk buffers; insertion 382.3 ps and skew 88.0 ps at SS on global-route parasitics (run 019: 521.7 and 222.6)
