@@ -119,9 +119,10 @@ unknown value, only a wrong one.
 Latest figures
 ==============
 
-The latest final database is run 019's, the first ``make signoff`` from a clean
-clone, of the frozen RTL, with detailed routing capped at its first iteration and
-parasitics extracted by the flow.
+The latest final database is run 023's, a ``make signoff`` from a clean clone
+of d84e127 in one invocation, of the frozen RTL at the fixed outline, with
+detailed routing capped at its first iteration and parasitics extracted by the
+flow.
 
 .. list-table::
    :header-rows: 1
@@ -138,22 +139,21 @@ parasitics extracted by the flow.
      - PASS, 40 control bits known for 400 cycles after reset
    * - ``clock_tree.sh``
      - ``6_final.odb`` with ``6_final.spef``
-     - FAIL, at SS 538.8 ps insertion and 238.3 ps skew in both modes
-       (423.0 ps and 215.3 ps at FF); worst clock-pin slew 246.4 ps at SS,
+     - FAIL, at SS 506.1 ps insertion and 194.8 ps skew in both modes
+       (388.0 ps and 171.2 ps at FF); worst clock-pin slew 236.7 ps at SS,
        with no SDC limit
    * - ``cell_mix.py``
      - ``6_final.v``
-     - PASS, 95.3% of 23,115 flops gated (limit 90%), SLVT 8.7% of 186,080
+     - PASS, 95.3% of 23,115 flops gated (limit 90%), SLVT 8.8% of 185,693
        cells
    * - ``power_ratio.sh``
      - ``6_final.v`` with ``6_final.spef``
-     - FAIL, 14.73 mW idle against 25.28 mW at full load (58.3%, limit
-       15%), windows 826 to 11,301 ns and 12,111 to 14,891 ns, all 670,090
+     - FAIL, 14.80 mW idle against 25.52 mW at full load (58.0%, limit
+       15%), windows 826 to 11,260 ns and 12,094 to 14,874 ns, all 669,400
        pins annotated
    * - ``gds_layers.py``
      - ``6_final.gds``
      - PASS, no shape on V7, M8, V8 or M9 among its 37 layers
    * - ``utilization.tcl``
      - ``2_1_floorplan.odb`` against the core of ``6_final.odb``
-     - PASS, 49.9% of a core of 72,745 um2 (the outline of run 019, before
-       it was fixed)
+     - PASS, 50.1% of a core of 72,573 um2 (the fixed outline)

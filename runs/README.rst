@@ -177,6 +177,14 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - 0
      - not run
      - 1,901,887 um of global-route wire
+   * - `023 <023-second-make-signoff.rst>`_ ``make signoff`` from a clean clone of d84e127 in one invocation, fixed outline
+     - detailed route capped at iteration 0; GDS; full sign-off run
+     - -62.6 placed; -282.6 after the tree; -564.6 on global-route parasitics; -665.7 routed and extracted (sign-off: SS -665.65, TT -375.7, FF -207.2)
+     - -598.1 placed; -172,390 after the tree; -2,828,208 on global-route parasitics; -3,622,674 routed
+     - +9.2 after the tree; -26.6 on global-route parasitics; -82.2 routed (sign-off: SS -42.9, FF -82.2)
+     - 0
+     - 79,083 after iteration 0; sign-off drc 3 of 22 rules, lvs 3,102 shorts
+     - die 335.34 x 223.56 um (74,969 um2); 155,980 cells, buffers and ties aside; 4,935 hold buffers
    * - `024 <024-bank-channels-through-tree.rst>`_ bank channels kept through the tree stage (``RETX_BANK_CHANNELS=1``), run 022's placement
      - global route
      - -408.3 after the tree; -501.4 on global-route parasitics (run 019: -291.2 and -584.6)
@@ -193,3 +201,11 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - 0
      - not run
      - 5,272 hold buffers, 472 trunk buffers; insertion 382.3 ps and skew 88.0 ps at SS on global-route parasitics (run 019: 521.7 and 222.6)
+   * - `026 <026-trunk-on-run-023.rst>`_ tree stage of ee0614f on run 023's placement
+     - global route
+     - -237.8 after the tree; -559.7 on global-route parasitics (run 023 on the same probe: -564.6)
+     - -2,081,735 on global-route parasitics (run 023: -2,828,208)
+     - +9.9 after the tree; -30.6 on global-route parasitics (run 023: -26.6)
+     - 0
+     - not run
+     - 4,925 hold buffers, 472 trunk buffers; core-clock latency 256.5 to 377.1 ps on global-route parasitics (run 023: 266.9 to 477.6)

@@ -9,21 +9,19 @@ hardened block on ASAP7 with the seven-layer stack (M1 to M7), with a 900 MHz co
 AHB-Lite fabric clock and twelve SRAM macros. The specification is `doc/spec.rst`, the ports and
 registers are in `doc/interface.rst`, and the integration notes are in `doc/integration.rst`.
 
-![Routed layout of run 019](runs/019-routed.png)
+![Routed layout of run 023](runs/023-routed.png)
 
-The picture is the detailed-routed design of run 019, drawn from its GDS by
+The picture is the detailed-routed design of run 023, drawn from its GDS by
 `flow/route_picture.py` (wire density on M3 to M5). The eight record banks stand in facing pairs
 across the middle, with the rebuild queue at the west edge, the ACK buffer at the east edge and
 the connection-state SRAM in the south-east corner. The route was capped at its first iteration
 and is not clean.
 
-**The design is not signed off.** Run 019 is the first `make signoff` from a clean clone, of the
-frozen RTL: synthesis to GDS, then the full sign-off run and the project's own checks. It ended
-SIGNOFF FAIL with 17 checks passed. `rtl` and `gatesim` pass on this netlist and are listed as
-failed only because the clone still held run 015's pending rows for them. `goals` failed on a
-die of 75,151 um2 against 75,000, and since d11c409 the outline is set, not sized (a floorplan
-of run 019's netlist at it gives 74,969 um2). The open ones are timing, clock insertion and
-skew, slew, the capped route's spacing violations and shorts, and the size.
+**The design is not signed off.** Run 023 is a `make signoff` of d84e127 from a clean clone in
+one invocation: synthesis of the frozen RTL to GDS at the fixed outline, then the full sign-off
+run and the project's own checks. It ended SIGNOFF OPEN with 20 checks passed and every failing check listed in `signoff/pending`; `goals` now passes at the fixed outline. The open ones are
+timing, clock insertion and skew, slew, the capped route's spacing violations and shorts, and
+the size. Runs 024 to 026 changed the tree stage after it and are judged at global route only.
 
 ## RTL freeze
 
@@ -38,51 +36,51 @@ The outline is fixed from run 015, whose scan-inserted netlist filled 49.9% of t
 331.0 x 219.2 um. The sign-off configuration holds the die to at most 75,000 um2 as a goal on
 `die_area_um2`. Until d11c409 the floorplan sized the die from the netlist's area, and the frozen
 RTL's larger netlist gave run 019 a die of 335.7 x 223.8 um (75,151 um2). The die height is now
-set (`RETX_DIE_HEIGHT`), and a floorplan of run 019's netlist at that outline uses 50.1% of the
-core.
+set (`RETX_DIE_HEIGHT`), and run 023's scan-inserted netlist fills 50.1% of the core at that
+outline.
 
 ## Status
 
 Figures come from the runs in `runs/` (table in `runs/README.rst`). The full sign-off figures
-are those of run 019, recorded in `runs/signoff.csv`. That run judged the clone of 0bf4808, whose
-`signoff/pending` still held the rows of run 015.
+are those of run 023, recorded in `runs/signoff.csv`. Runs 024 to 026 are tree-stage and
+global-route trials of later commits.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells (planned about 50,000) | at most 150,000, buffers and ties aside | 155,980 (169,507 after synthesis) | 019, sign-off `size` |
-| Macro area | at least 15,600 um2 | 15,601 um2 | 019, sign-off `goals` |
-| Utilization of the scan-inserted netlist | 50% | 49.9% of run 019's core (cells 20,731 um2, macros 15,601 um2); 50.1% at the fixed outline | 019 (own `utilization`) |
-| Die area | at most 75,000 um2 (goal) | 75,151 um2 in run 019, over the goal, because the die was still sized from utilization; fixed at 74,969 um2 (335.34 x 223.56 um) since d11c409 | 019, sign-off `goals`; d11c409 |
-| Setup at SS with OCV, placed | WNS no worse than -55 ps | -22.8 ps with the leaf stage budgeted at 100 ps (TNS -143.6 ps) | 019 |
-| Setup at SS after the tree, flow | 0 ps | -291.2 ps after hold repair, with no setup repair after the tree (-255.1 ps before it) | 019 |
-| Setup at SS on global-route parasitics | 0 ps | -584.6 ps (12,239 endpoints, TNS -2,763,010 ps); -258.7 ps (3,639) for a placement that keeps the bank channels for their own pair, judged without a tree | 019; 022 |
-| Setup, routed and extracted | 0 ps at SS, TT and FF | -636.93 ps at SS (12,630 of 51,486 endpoints), -268.1 ps at TT, -95.4 ps at FF | 019, sign-off `slack` |
-| Hold, routed and extracted | 0 ps | -48.0 ps at SS (73 endpoints), -78.7 ps at TT (138), -105.5 ps at FF (367) | 019, sign-off `slack` |
-| Global-route overflow | 0 | 0 | 019 |
-| Detailed routing | no violation | 92,695 violations after the first iteration, where the run is capped | 019 |
-| DRC | no violation | 3 of 22 judged rules pass (M3.S.6 2,235, M4.AUX.3 1,273, M4.S.1 929, M2.S.6 302, M4.S.2 282 and others) | 019, sign-off `drc` |
-| LVS | no short or open | 3,033 shorts, VDD to VSS among them | 019, sign-off `lvs` |
-| Slew and capacitance | within the library limits | 4,714 pins over the slew limit at SS (worst 1.214 ns), 10 over capacitance | 019, sign-off `electrical` |
-| Core-clock insertion, skew | 350 ps, 80 ps at SS | 538.8 ps and 238.3 ps routed (TT 461.0 and 221.8, FF 423.0 and 215.3) | 019 (own `clock_tree`) |
-| Port register clock skew | at most 55.55 ps | 96.5 ps at SS (6 of 793 port registers over); one AHB register clock pin at 198.8 ps of slew at TT against 60 ps | 019, sign-off `clocks` |
-| Static IR drop per rail | at most 3% | passes with the bump feed points of the run's floorplan | 019, sign-off `ir` |
-| Power at the sign-off corner | figure only | 91.28 mW (69.16 mW of it in the SRAMs) | 019, sign-off `power` |
-| Idle to full-load standard-cell power | at most 15% | 58.3% (14.73 mW idle, 25.28 mW full load) | 019 (own `power_ratio`); breakdown of run 015 in `runs/015-idle-power.rst` |
-| SLVT share | at most 28% | 8.7% of 186,080 cells | 019 (own `cell_mix`) |
-| Flops behind clock gates | at least 90% | 95.3% of 23,115 flops | 019 (own `cell_mix`) |
-| No shape on V7, M8, V8, M9 | none | none | 019 (own `gds_layers`) |
-| Scan shift through every chain | all 17 | 17 chains, 23,115 flops | 019 (own `scan_shift`) |
-| Control outputs known after reset | all | 40 control bits known | 019 (own `reset_known`) |
-| Gate-level simulation of the routed netlist | every run passes | every run passes (18 of 19 items; the 19th is run 015's stale pending row) | 019, sign-off `gatesim` |
-| RTL against the routed netlist | equivalent | equivalent with scan_en = 0 (6 of 7 items; the 7th is run 015's stale pending row) | 019, sign-off `rtl` |
+| Cells (planned about 50,000) | at most 150,000, buffers and ties aside | 155,980 (169,507 after synthesis) | 023 at d84e127, sign-off `size` |
+| Macro area | at least 15,600 um2 | 15,601 um2 | 023, sign-off `goals` |
+| Utilization of the scan-inserted netlist | 50% | 50.1% of the core (cells 20,722 um2, macros 15,601 um2) | 023 (own `utilization`) |
+| Die area | at most 75,000 um2 (goal) | 74,969 um2 (335.34 x 223.56 um, fixed since d11c409); run 019 had 75,151 um2 | 023, sign-off `goals` |
+| Setup at SS with OCV, placed | WNS no worse than -55 ps | -62.6 ps with the leaf stage budgeted at 100 ps (TNS -598.1 ps); run 019, with a 0.2% larger die, reached -22.8 ps | 023 |
+| Setup at SS after the tree, flow | 0 ps | -282.6 ps after hold repair, with no setup repair after the tree; -237.8 ps with the trunk of ee0614f on the same placement | 023; 026 |
+| Setup at SS on global-route parasitics | 0 ps | -559.7 ps (TNS -2,081,735 ps) with the trunk of ee0614f, against -564.6 ps (TNS -2,828,208 ps) for run 023 on the same probe; -501.4 ps (TNS -906,894 ps) with the bank channels kept for their own pair on run 022's placement, against -584.6 ps (TNS -2,763,010 ps) for run 019 | 026; 024 |
+| Setup, routed and extracted | 0 ps at SS, TT and FF | -665.65 ps at SS (13,896 of 51,528 endpoints), -375.7 ps at TT, -207.2 ps at FF | 023, sign-off `slack` |
+| Hold, routed and extracted | 0 ps | -42.9 ps at SS (59 endpoints), -64.0 ps at TT (239), -82.2 ps at FF (483) | 023, sign-off `slack` |
+| Global-route overflow | 0 | 0 | 023 |
+| Detailed routing | no violation | 79,083 violations after the first iteration, where the run is capped | 023 |
+| DRC | no violation | 3 of 22 judged rules pass (M3.S.6 2,085, M4.AUX.3 1,299, M4.S.1 946, M4.S.2 370, M2.S.6 288 and others) | 023, sign-off `drc` |
+| LVS | no short or open | 3,102 shorts, VDD to VSS among them | 023, sign-off `lvs` |
+| Slew and capacitance | within the library limits | 4,641 pins over the slew limit at SS (worst 1.373 ns), 13 over capacitance | 023, sign-off `electrical` |
+| Core-clock insertion, skew | 350 ps, 80 ps at SS | 506.1 ps and 194.8 ps routed (TT 427.4 and 178.5, FF 388.0 and 171.2); the trunk of ee0614f reads 382.3 and 88.0 ps on global-route parasitics (run 019's tree: 521.7 and 222.6) | 023 (own `clock_tree`); 025 |
+| Port register clock skew | at most 55.55 ps | passes at every corner; one AHB register clock pin at 140.5 ps of slew at TT against 60 ps (25.3 ps on global-route parasitics with the fabric gate copies of ee0614f) | 023, sign-off `clocks`; 025 |
+| Static IR drop per rail | at most 3% | passes, 2.17% on VDD and 1.78% on VSS with the bump feed points of the floorplan | 023, sign-off `ir` |
+| Power at the sign-off corner | figure only | 91.43 mW | 023, sign-off `power` |
+| Idle to full-load standard-cell power | at most 15% | 58.0% (14.80 mW idle, 25.52 mW full load) | 023 (own `power_ratio`); breakdown of run 015 in `runs/015-idle-power.rst` |
+| SLVT share | at most 28% | 8.8% of 185,693 cells | 023 (own `cell_mix`) |
+| Flops behind clock gates | at least 90% | 95.3% of 23,115 flops | 023 (own `cell_mix`) |
+| No shape on V7, M8, V8, M9 | none | none | 023 (own `gds_layers`) |
+| Scan shift through every chain | all 17 | 17 chains, 23,115 flops | 023 (own `scan_shift`) |
+| Control outputs known after reset | all | 40 control bits known | 023 (own `reset_known`) |
+| Gate-level simulation of the routed netlist | every run passes | every run passes (18 of 18 items) | 023, sign-off `gatesim` |
+| RTL against the routed netlist | equivalent | equivalent with scan_en = 0 (6 of 6 items) | 023, sign-off `rtl` |
 | One-range ACK (`bench_ack1_cycles`) | at most 10 cycles | 10 | `make function` at d11c409 |
 | Four-range ACK over 64 packets (`bench_ack64_cycles`) | at most 40 cycles | 25 | `make function` at d11c409 |
 | Records refused or stalled at one every two cycles (`bench_record_stall_cycles`) | 0 | 0 | `make function` at d11c409 |
-| Bench on the RTL | every run passes | 9 of 9 declared runs, 13 of 13 items; the undeclared `pto_order` case fails (item 5) | `make function` and `make pto-order` at d11c409 |
+| Bench on the RTL | every run passes | 9 of 9 declared runs, 13 of 13 items; the undeclared `pto_order` case fails (item 5) | `make function` and `make pto-order` at d11c409; bench 13 of 13 in run 023 |
 | Line and branch coverage | at least 90% | 98.99% lines (2,059 of 2,080), 96.31% branches (836 of 868) | `make function` at d11c409 |
-| Mutants caught | at least 85% | 26 of 30 (86.7%, 16 of 20 control), four survivors explained under item 8 | `make function` at d11c409 |
+| Mutants caught | at least 85% | 26 of 30 (86.7%, 16 of 20 control), four survivors explained under item 8 | `make function` at d11c409; same survivors in run 023 |
 | Protocol models | no error | both pass, seven broken variants fail | 218e69f |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 17 passed; failed `gatesim` and `rtl` (stale pending rows of run 015, both pass) and `goals` (die 75,151 um2); open `size`, `routing` (4 of 48 items; 76,293 router markers, 8,573 shorts), `drc`, `lvs`, `slack`, `clocks`, `electrical` | 019 at 0bf4808 (2 h 0 min, 12 jobs) |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: 20 passed; open `size`, `routing` (4 of 47 items; 78,038 router markers, 11,081 shorts), `drc`, `lvs`, `slack`, `clocks`, `electrical`, each with its pending row | 023 at d84e127 (2 h 24 min, 12 jobs) |
 
 The slice is one flat level, so the flat timing check across a hierarchy does not apply.
 
@@ -93,33 +91,40 @@ all twelve macros, frozen; the self-checking bench, which passes every run with 
 figures within their goals; coverage, which CI runs; constraints for `func` and `shift`; the
 seven-layer trim script; synthesis, scan swap and stitching; the floorplan, macro, pin and grid
 scripts; placement with setup repair; mutants (26 of 30); the clock-tree, routing, finishing and
-view scripts; the project's own sign-off scripts; a first `make signoff` from a clean clone,
-synthesis to a full verdict (run 019); the hand-off views of run 019 (`make views`: LEF, Liberty
-at three corners, netlist, SPEF, SDC and GDS); and the CI layout check.
+view scripts; the project's own sign-off scripts; `make signoff` from a clean clone in one
+invocation, synthesis to a full verdict (run 023, after run 019 in two); the hand-off views of
+run 023 (`make views`: LEF, Liberty at three corners, netlist, SPEF, SDC and GDS); and the CI
+layout check.
 
 Open, in order:
 
 1. Timing after global routing. Every repair before global routing uses parasitics estimated
-   from placement, and run 019 goes from -22.8 ps placed and -291.2 ps after the tree to
-   -584.6 ps on global-route parasitics (12,239 failing endpoints) and -636.93 ps routed. An
-   analysis of run 017's databases put about 99% of that TNS gap on data nets that route 1.5 to
-   3.4 times their Steiner length, most of them from cells in the 15 um channels between facing
-   bank pairs, where M1 to M4 are blocked over the SRAMs and M6 carries the straps. The clock
-   accounted for about 1%, and `set_wire_rc -signal` matched the layers used. Keeping each
-   channel for its own pair's logic (run 022) took global-route setup from -388.1 to -258.7 ps
-   and TNS from -1,352,007 to -162,101 ps on run 019's placement, judged without a tree; the
-   tree stage and the repair after global routing do not keep those regions yet. The repair
-   after global routing (`RETX_GRT_REPAIR=1`, 1 h 57 min on run 016) is not in `make signoff`.
-   The worst routed path of run 019 is 29 cells deep, from the intake's clearing connection to
-   a next-packet-number gate enable (`runs/019-worst-path.txt`).
+   from placement, and run 023 goes from -62.6 ps placed and -282.6 ps after the tree to
+   -665.65 ps routed. An analysis of run 017's databases put about 99% of the TNS gap between
+   the tree and global routing on data nets that route 1.5 to 3.4 times their Steiner length,
+   most of them from cells in the 15 um channels between facing bank pairs, where M1 to M4 are
+   blocked over the SRAMs and M6 carries the straps. `RETX_BANK_CHANNELS=1` keeps each channel
+   for its own pair's logic from global placement through the tree stage (runs 022 and 024). On
+   run 022's placement it took global-route setup from -584.6 to -501.4 ps, TNS from -2,763,010
+   to -906,894 ps, and hold from -46.3 to +18.4 ps. It is off by default, because the tree stage
+   reads worse with it (-408.3 ps against -291.2 ps), the repair after global routing does not
+   keep the regions, and no detailed route of the channel ends has been run. The repair after
+   global routing (`RETX_GRT_REPAIR=1`, 1 h 57 min on run 016) is not in `make signoff`. The
+   worst routed path of run 023 passes 20 cells, with three wire-loaded stages of 244 to 277 ps
+   (`runs/023-worst-path.txt`).
 2. Routing. `make signoff` caps detailed routing at its first iteration so that synthesis to
-   verdict fits in a working day; run 019 left 92,695 violations (M2 end-of-line keep-outs
-   24,390, M3 corner spacing 11,397, shorts 10,883), and the sign-off run counted 3,033 shorts.
-   Run 015's two iterations went from 126,265 to 45,402. No route has been run to convergence.
-3. Clock tree. Run 019's tree reads 538.8 ps insertion and 238.3 ps skew at SS routed, against
-   350 and 80 ps. The bank read registers (`u_record_banks.g_bank[*].read_fields`) have the
-   longest insertion, 524 to 578 ps on global-route parasitics against 449.3 ps at most in
-   run 016; that has not been traced. The trunk's upper buffers stand outside the macro row.
+   verdict fits in a working day. Run 023 left 79,083 violations (run 019: 92,695), and the
+   sign-off run counted 3,102 shorts. Run 015's two iterations went from 126,265 to 45,402. No
+   route has been run to convergence.
+3. Clock tree. Run 023's tree reads 506.1 ps insertion and 194.8 ps skew at SS routed, against
+   350 and 80 ps. The bank read registers had the longest insertion because trunk buffers stood
+   inside the SRAM row and their sideways nets were routed round its south end (run 025). Since
+   ee0614f no trunk buffer stands in a channel or over a row macro, sinks on both sides of the
+   row are cut along its middle, and the fabric clock's gates get copies at their flops. At
+   global route that gives 382.3 ps and 88.0 ps at SS (run 019's tree: 521.7 and 222.6), no
+   port register outside its window, and 25.3 ps of fabric clock-pin slew. The tree-stage
+   estimate reads 35 to 45 ps below global route, so a tree that passes there fails after
+   routing. No routed result of that tree exists yet.
 4. Clock-gate enables and hold buffers. The worst endpoints are gate-copy enables, because a
    gate's clock pin stands one leaf stage ahead of the flops. Placement budgets that stage as
    ideal latency on the flops (`flow/leaf_budget.tcl`). Hold buffers on flop outputs that feed
@@ -191,12 +196,13 @@ It runs `signoff run signoff/retx_slice.toml --only lock,design,bench,coverage,m
 through placement on the trimmed platform (`make place`, which ends with setup repair),
 `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl`.
 `FLOW_THREADS` (default 8) sets every thread count of the flow, since runs repeat exactly only
-at a fixed one. From a clean clone of 0bf4808 it took 61 minutes (3,649 s), inside the
-180-minute bound but not the 20 minutes aimed at. `make signoff` builds everything that is
+at a fixed one. From a clean clone of 0bf4808 it took 61 minutes (3,649 s) alone on the machine, and
+115 minutes for 2aa65b0 beside a sign-off run, inside the 180-minute bound but not the 20
+minutes aimed at. `make signoff` builds everything that is
 missing, from synthesis through the clock tree, routing (detailed routing capped at its first
 iteration, `DETAILED_ROUTE_END_ITERATION`), GDS and SPEF, then runs the full `signoff run` and,
 beside it, the project's own checks (`doc/signoff.rst`, `make own-checks`), and fails if any of
-them fails. Run 019 took 5 h 14 min from the first invocation to the verdict (3 h 46 min for the second) at 14 flow threads and 12 sign-off jobs. `make pto-order`
+them fails. Run 023 took 5 h 51 min from an empty build folder to the verdict in one invocation at 12 flow threads and 12 sign-off jobs, sharing the machine with a CI run and other flow runs. `make pto-order`
 runs the PTO order case of item 5, which fails on the frozen RTL. Other targets: `make bench`, `make function`, `make own-checks`, `make model` (Murphi
 models, outside CI), `make synth`, `make floorplan`, `make place`, `make place-report`, `make cts`,
 `make grt`, `make route`, `make finish`, `make views`, `make drop`, `make bumps`, `make picture`,
