@@ -146,10 +146,10 @@ Open, in order:
    expired connection is above it, passes the case, but in trials it let mutant 15
    survive and made an expiry wait one arming job per lower-numbered connection still waiting,
    so it is not in the frozen RTL.
-6. Size. The netlist of run 019 has 155,980 cells, buffers and ties aside, against the limit of 150,000
+6. Size. The netlist of run 023 has 155,980 cells, buffers and ties aside, against the limit of 150,000
    and the planned 50,000.
-7. Idle power. On run 019 the idle window draws 58.3% of the full-load standard-cell power
-   (14.73 of 25.28 mW), against the specification's 15%; run 015, before the clock gates of
+7. Idle power. On run 023 the idle window draws 58.0% of the full-load standard-cell power
+   (14.80 of 25.52 mW), against the specification's 15%; run 015, before the clock gates of
    28a1138, drew 62.9%. On run 015 about 95% of the idle figure is the core-clock
    distribution, which runs whatever the logic does: the trunk's cluster and upper buffers
    (8.2 mW of 16.6 mW), 3,373 clock-gate copies that stay on the trunk when closed (2.3 mW in
