@@ -82,10 +82,12 @@ export RETX_SCAN_ORDER = $(WORK_HOME)/scan_chains.txt
 export SKIP_REPORT_METRICS = 1
 
 # Bank channels: with RETX_BANK_CHANNELS = 1, each channel between facing banks is kept for that
-# pair's own logic from global placement through the tree stage (bank_channels.tcl). Cells that a
+# pair's own logic from global placement through global routing (bank_channels.tcl). Cells that a
 # later step leaves in the bank row join their pair's channel or leave the row before each
-# legalization.
-export RETX_BANK_CHANNELS ?= 0
+# legalization. On run 023's netlist, with the trunk of ee0614f and the repair after global
+# routing, it read -301.1 ps (TNS -496,668 ps) against -352.4 ps (TNS -1,062,590 ps) without the
+# channels, part-way through that repair (runs 027 and 028).
+export RETX_BANK_CHANNELS ?= 1
 export RETX_BANK_CHANNELS_TCL = $(FLOW_DIR)/bank_channels.tcl
 ifeq ($(RETX_BANK_CHANNELS),1)
 export PRE_DETAIL_PLACE_TCL = $(RETX_BANK_CHANNELS_TCL)
@@ -131,8 +133,12 @@ export RETX_CTS_SETUP_REPAIR ?= 0
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
-# Repair after global routing runs only with RETX_GRT_REPAIR = 1: it repeats the setup repair that
-# the tree stage leaves out, and hold was repaired there with a margin.
+# Repair after global routing (RETX_GRT_REPAIR = 1, the default): slew and capacitance, then setup
+# and hold, on global-route parasitics. It repeats the setup repair that the tree stage leaves out.
+# Its slew repair alone took run 028 from -559.7 ps (run 026's probe of the same global route) to
+# -375.5 ps, since long nets that detour round the bank row were sized from placement estimates.
+# It is single-threaded and long: run 016 spent 1 h 57 min in it. RETX_GRT_REPAIR = 0 skips it.
+export RETX_GRT_REPAIR ?= 1
 export SKIP_INCREMENTAL_REPAIR = $(if $(filter 1,$(RETX_GRT_REPAIR)),0,1)
 
 # detailed route: iteration 0 only, so that synthesis to sign-off fits in one working session

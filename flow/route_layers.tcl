@@ -12,3 +12,16 @@ set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.10
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.05
+
+# With the bank channels, every legalization of the global-route stage first joins each new cell in
+# the bank row to its pair or takes it out of the row (bank_channels.tcl), as the tree stage does:
+# without that, buffers that the repair after global routing put in a channel found no site
+# (DPL-0036, 9 cells in run 027). The stage script has no hook between its repair and its
+# legalization, so detailed_placement is wrapped for this session.
+if {$::env(RETX_BANK_CHANNELS) && [info procs ::retx_stock_detailed_placement] eq ""} {
+    rename ::detailed_placement ::retx_stock_detailed_placement
+    proc ::detailed_placement {args} {
+        source $::env(RETX_BANK_CHANNELS_TCL)
+        ::retx_stock_detailed_placement {*}$args
+    }
+}
