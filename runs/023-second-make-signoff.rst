@@ -40,7 +40,8 @@ Flow
      - no overflow, 3,059,508 of 8,701,047 tracks used, 2,151,378 um
    * - Detailed route, iteration 0
      - 52 min, 28.5 GB peak
-     - 79,083 violations, 1,790,527 um of wire, 2,329,177 vias
+     - 94,524 violations by the router's count at the end of the iteration (its progress line
+       read 79,083 at 100%), 1,790,527 um of wire, 2,329,177 vias
    * - Fill, final report, GDS
      - 24 min
      - setup -665.7 ps (TNS -3,622,674 ps), hold -82.2 ps, on extracted parasitics at SS
@@ -51,7 +52,7 @@ repair buffers, and three of its stages take 244 to 277 ps on long, heavily load
 clock reads 396.9 ps at the launching register and 319.8 ps at the capturing one. On the same
 global-route probe as runs 024 to 026, run 023 reads -564.6 ps (TNS -2,828,208 ps, 13,071
 endpoints), hold -26.6 ps, and a core-clock latency of 266.9 to 477.6 ps, latest at the bank
-read registers. Detailed routing left 79,083 violations against run 019's 92,695: M2
+read registers. Detailed routing left 94,524 violations by the router's count against run 019's 92,695: M2
 end-of-line keep-outs 24,213, M3 corner spacing 11,548, shorts 11,463 over all layers.
 
 Sign-off

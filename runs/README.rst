@@ -183,7 +183,7 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - -598.1 placed; -172,390 after the tree; -2,828,208 on global-route parasitics; -3,622,674 routed
      - +9.2 after the tree; -26.6 on global-route parasitics; -82.2 routed (sign-off: SS -42.9, FF -82.2)
      - 0
-     - 79,083 after iteration 0; sign-off drc 3 of 22 rules, lvs 3,102 shorts
+     - 94,524 after iteration 0; sign-off drc 3 of 22 rules, lvs 3,102 shorts
      - die 335.34 x 223.56 um (74,969 um2); 155,980 cells, buffers and ties aside; 4,935 hold buffers
    * - `024 <024-bank-channels-through-tree.rst>`_ bank channels kept through the tree stage (``RETX_BANK_CHANNELS=1``), run 022's placement
      - global route
@@ -209,3 +209,35 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - 0
      - not run
      - 4,925 hold buffers, 472 trunk buffers; core-clock latency 256.5 to 377.1 ps on global-route parasitics (run 023: 266.9 to 477.6)
+   * - `027 <027-channels-trunk-grt-repair.rst>`_ bank channels through global routing, the trunk of ee0614f and the repair after global routing, run 023's netlist
+     - global route (detailed route: see the record)
+     - -51.6 placed; -336.7 after the tree; -173.4 on global-route parasitics after the repair there
+     - -8,400 placed; -310,784 after the tree; -340,050 after the global-route repair
+     - +10.0 after the tree; +25.8 at SS after the global-route repair
+     - 0
+     - see the record
+     - 4,839 hold buffers at the tree, 945 after global routing; 456 slew buffers after global routing
+   * - `028 <028-grt-repair-without-channels.rst>`_ repair after global routing on run 026's tree, no bank channels
+     - global route
+     - -291.1 on global-route parasitics after the repair there (-559.7 before it, run 026)
+     - -842,972 after the repair
+     - +26.1 at SS after the repair
+     - 0
+     - not run
+     - 1,095 slew buffers and 1,315 hold buffers after global routing
+   * - `029 <029-route-continued.rst>`_ detailed routing continued on run 023's capped route
+     - stopped in iteration 0 (DRT-1231)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - none: the router started again and stopped on five pins without access
+     - 25.8 GB at 20% of the iteration, 6 threads
+   * - `030 <030-route-of-run-026.rst>`_ detailed route of run 026 (trunk of ee0614f), capped at iteration 0
+     - final report, own ``clock_tree``
+     - -697.9 routed and extracted (flow report)
+     - -2,817,279 routed
+     - -48.8 routed
+     - 0
+     - 94,256 after iteration 0
+     - core-clock insertion 390.3 ps and skew 94.9 ps at SS routed (run 023: 506.1 and 194.8)

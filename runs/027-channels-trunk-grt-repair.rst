@@ -1,0 +1,65 @@
+Bank channels, the trunk of ee0614f and the repair after global routing
+=======================================================================
+
+Run 027 builds run 023's scan-inserted netlist (frozen RTL, d84e127) again from the floorplan with
+``RETX_BANK_CHANNELS=1`` and the tree of ee0614f, then global routing with the repair after it
+(``RETX_GRT_REPAIR=1``). Floorplan to tree ran at 4 threads, global routing and its repair at 8.
+Run 028 is the comparison without channels: run 026's tree (the same trunk on run 023's placement)
+through the same global routing and repair, at 6 threads. Both global routes were read by the
+probe of runs 024 to 026 (SS libraries, global-route parasitics, propagated clocks, the sign-off
+derates).
+
+The first attempt of run 027's global-route stage stopped with DPL-0036: the slew repair had put
+9 buffers in a channel, where the legalizer may not place an ungrouped cell, and it found no site
+within its search. The stage script has no hook between the repair and its legalization, so
+``flow/route_layers.tcl`` now wraps ``detailed_placement`` for that session to run
+``flow/bank_channels.tcl`` first. In the second attempt 104 cells left the row after the slew
+repair and 19 joined their pair after the timing repair, and both legalizations passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 027 (channels)
+     - Run 028 (no channels)
+   * - Channel members
+     - 796 cells by name and 2,803 in front of them, 616 um2 in 4 x 1,272 um2
+     - none
+   * - Setup after placement repair (leaf budget included)
+     - -51.6 ps (TNS -8,400 ps)
+     - -62.6 ps (run 023's placement)
+   * - Setup after the tree's hold repair, flow report
+     - -336.7 ps (TNS -310,784 ps), 4,839 hold buffers, hold +10.0 ps
+     - -237.8 ps, 4,925 hold buffers (run 026)
+   * - Global route
+     - no overflow, 2,146,203 um
+     - no overflow, 2,153,058 um
+   * - Slew repair after global routing
+     - 272 nets, 456 buffers
+     - 620 nets, 1,095 buffers
+   * - Setup at the start of the timing repair
+     - -405.8 ps (TNS -538,330 ps, 7,808 endpoints)
+     - -375.5 ps (TNS -1,393,204 ps, 9,974 endpoints)
+   * - Setup at the end of the timing repair (its own report)
+     - -153.9 ps (TNS -355,334 ps, 6,823 endpoints)
+     - -291.0 ps (TNS -828,065 ps, 8,988 endpoints)
+   * - Hold repair after global routing
+     - 852 endpoints, 945 buffers
+     - 1,134 endpoints, 1,315 buffers
+   * - Probe after the stage: setup, hold at SS
+     - -173.4 ps (TNS -340,050 ps, 6,725 endpoints), +25.8 ps
+     - -291.1 ps (TNS -842,972 ps, 9,110 endpoints), +26.1 ps
+   * - Probe: core-clock latency at SS
+     - 264.5 to 357.1 ps
+     - 256.5 to 377.1 ps
+   * - Global-route stage
+     - 1 h 54 min at 8 threads
+     - 2 h 37 min at 6 threads
+
+With the channels, the repair after global routing ends 117.7 ps better and with 60% less TNS.
+The channels cost at the tree stage (-336.7 against -237.8 ps) is recovered, because fewer data
+nets detour round the bank row: the slew repair found 272 nets to mend against 620. Run 027's
+worst path after the stage runs from ``u_range_walker.job[64]`` to the enable of a copy of the
+walker's tag clock gate: 50 cells of logic, with the last 108.5 ps on a buffered net out to the
+copy. That is a logic-depth path of the frozen RTL, which sizing and buffering leave about 170 ps
+short; the next worst end at walker and intake registers of the same kind.

@@ -21,7 +21,8 @@ and is not clean.
 one invocation: synthesis of the frozen RTL to GDS at the fixed outline, then the full sign-off
 run and the project's own checks. It ended SIGNOFF OPEN with 20 checks passed and every failing check listed in `signoff/pending`; `goals` now passes at the fixed outline. The open ones are
 timing, clock insertion and skew, slew, the capped route's spacing violations and shorts, and
-the size. Runs 024 to 026 changed the tree stage after it and are judged at global route only.
+the size. Runs 024 to 030 changed the flow after it and were taken to global or detailed
+routing from run 023's netlist, without a sign-off run.
 
 ## RTL freeze
 
@@ -42,8 +43,9 @@ outline.
 ## Status
 
 Figures come from the runs in `runs/` (table in `runs/README.rst`). The full sign-off figures
-are those of run 023, recorded in `runs/signoff.csv`. Runs 024 to 026 are tree-stage and
-global-route trials of later commits.
+are those of run 023, recorded in `runs/signoff.csv`. Runs 024 to 030 are trials of later
+commits from run 023's netlist, read by the flow's reports, a global-route probe and the own
+`clock_tree` check, not by a sign-off run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -51,17 +53,17 @@ global-route trials of later commits.
 | Macro area | at least 15,600 um2 | 15,601 um2 | 023, sign-off `goals` |
 | Utilization of the scan-inserted netlist | 50% | 50.1% of the core (cells 20,722 um2, macros 15,601 um2) | 023 (own `utilization`) |
 | Die area | at most 75,000 um2 (goal) | 74,969 um2 (335.34 x 223.56 um, fixed since d11c409); run 019 had 75,151 um2 | 023, sign-off `goals` |
-| Setup at SS with OCV, placed | WNS no worse than -55 ps | -62.6 ps with the leaf stage budgeted at 100 ps (TNS -598.1 ps); run 019, with a 0.2% larger die, reached -22.8 ps | 023 |
-| Setup at SS after the tree, flow | 0 ps | -282.6 ps after hold repair, with no setup repair after the tree; -237.8 ps with the trunk of ee0614f on the same placement | 023; 026 |
-| Setup at SS on global-route parasitics | 0 ps | -559.7 ps (TNS -2,081,735 ps) with the trunk of ee0614f, against -564.6 ps (TNS -2,828,208 ps) for run 023 on the same probe; -501.4 ps (TNS -906,894 ps) with the bank channels kept for their own pair on run 022's placement, against -584.6 ps (TNS -2,763,010 ps) for run 019 | 026; 024 |
+| Setup at SS with OCV, placed | WNS no worse than -55 ps | -62.6 ps with the leaf stage budgeted at 100 ps (TNS -598.1 ps); -51.6 ps (TNS -8,400 ps) from the same netlist with the bank channels, the default since e4b124d; run 019, with a 0.2% larger die, reached -22.8 ps | 023; 027 |
+| Setup at SS after the tree, flow | 0 ps | -282.6 ps after hold repair, with no setup repair after the tree; -237.8 ps with the trunk of ee0614f on the same placement; -336.7 ps with that trunk and the bank channels | 023; 026; 027 |
+| Setup at SS on global-route parasitics | 0 ps | -173.4 ps (TNS -340,050 ps, 6,725 endpoints) after the repair after global routing, with the bank channels and the trunk of ee0614f; -291.1 ps (TNS -842,972 ps) with the same repair and trunk but no channels; -559.7 ps with that trunk and no repair, against -564.6 ps for run 023's tree | 027; 028; 026 |
 | Setup, routed and extracted | 0 ps at SS, TT and FF | -665.65 ps at SS (13,896 of 51,528 endpoints), -375.7 ps at TT, -207.2 ps at FF | 023, sign-off `slack` |
 | Hold, routed and extracted | 0 ps | -42.9 ps at SS (59 endpoints), -64.0 ps at TT (239), -82.2 ps at FF (483) | 023, sign-off `slack` |
 | Global-route overflow | 0 | 0 | 023 |
-| Detailed routing | no violation | 79,083 violations after the first iteration, where the run is capped | 023 |
+| Detailed routing | no violation | 94,524 violations after the first iteration, where the run is capped; 94,256 with the trunk of ee0614f | 023; 030 |
 | DRC | no violation | 3 of 22 judged rules pass (M3.S.6 2,085, M4.AUX.3 1,299, M4.S.1 946, M4.S.2 370, M2.S.6 288 and others) | 023, sign-off `drc` |
 | LVS | no short or open | 3,102 shorts, VDD to VSS among them | 023, sign-off `lvs` |
 | Slew and capacitance | within the library limits | 4,641 pins over the slew limit at SS (worst 1.373 ns), 13 over capacitance | 023, sign-off `electrical` |
-| Core-clock insertion, skew | 350 ps, 80 ps at SS | 506.1 ps and 194.8 ps routed (TT 427.4 and 178.5, FF 388.0 and 171.2); the trunk of ee0614f reads 382.3 and 88.0 ps on global-route parasitics (run 019's tree: 521.7 and 222.6) | 023 (own `clock_tree`); 025 |
+| Core-clock insertion, skew | 350 ps, 80 ps at SS | 390.3 ps and 94.9 ps routed with the trunk of ee0614f (TT 319.4 and 84.5, FF 282.9 and 79.3), against 506.1 ps and 194.8 ps for run 023's tree on the same placement | 030, 023 (own `clock_tree`) |
 | Port register clock skew | at most 55.55 ps | passes at every corner; one AHB register clock pin at 140.5 ps of slew at TT against 60 ps (25.3 ps on global-route parasitics with the fabric gate copies of ee0614f) | 023, sign-off `clocks`; 025 |
 | Static IR drop per rail | at most 3% | passes, 2.17% on VDD and 1.78% on VSS with the bump feed points of the floorplan | 023, sign-off `ir` |
 | Power at the sign-off corner | figure only | 91.43 mW | 023, sign-off `power` |
@@ -98,33 +100,33 @@ layout check.
 
 Open, in order:
 
-1. Timing after global routing. Every repair before global routing uses parasitics estimated
-   from placement, and run 023 goes from -62.6 ps placed and -282.6 ps after the tree to
-   -665.65 ps routed. An analysis of run 017's databases put about 99% of the TNS gap between
-   the tree and global routing on data nets that route 1.5 to 3.4 times their Steiner length,
-   most of them from cells in the 15 um channels between facing bank pairs, where M1 to M4 are
-   blocked over the SRAMs and M6 carries the straps. `RETX_BANK_CHANNELS=1` keeps each channel
-   for its own pair's logic from global placement through the tree stage (runs 022 and 024). On
-   run 022's placement it took global-route setup from -584.6 to -501.4 ps, TNS from -2,763,010
-   to -906,894 ps, and hold from -46.3 to +18.4 ps. It is off by default, because the tree stage
-   reads worse with it (-408.3 ps against -291.2 ps), the repair after global routing does not
-   keep the regions, and no detailed route of the channel ends has been run. The repair after
-   global routing (`RETX_GRT_REPAIR=1`, 1 h 57 min on run 016) is not in `make signoff`. The
-   worst routed path of run 023 passes 20 cells, with three wire-loaded stages of 244 to 277 ps
-   (`runs/023-worst-path.txt`).
-2. Routing. `make signoff` caps detailed routing at its first iteration so that synthesis to
-   verdict fits in a working day. Run 023 left 79,083 violations (run 019: 92,695), and the
-   sign-off run counted 3,102 shorts. Run 015's two iterations went from 126,265 to 45,402. No
-   route has been run to convergence.
-3. Clock tree. Run 023's tree reads 506.1 ps insertion and 194.8 ps skew at SS routed, against
-   350 and 80 ps. The bank read registers had the longest insertion because trunk buffers stood
-   inside the SRAM row and their sideways nets were routed round its south end (run 025). Since
-   ee0614f no trunk buffer stands in a channel or over a row macro, sinks on both sides of the
-   row are cut along its middle, and the fabric clock's gates get copies at their flops. At
-   global route that gives 382.3 ps and 88.0 ps at SS (run 019's tree: 521.7 and 222.6), no
-   port register outside its window, and 25.3 ps of fabric clock-pin slew. The tree-stage
-   estimate reads 35 to 45 ps below global route, so a tree that passes there fails after
-   routing. No routed result of that tree exists yet.
+1. Timing after global routing. Run 023 went from -62.6 ps placed and -282.6 ps after the tree
+   to -665.65 ps routed, with no repair after the tree's hold repair. An analysis of run 017's
+   databases put about 99% of the TNS gap between the tree and global routing on data nets that
+   route 1.5 to 3.4 times their Steiner length, most of them from cells in the 15 um channels
+   between facing bank pairs, where M1 to M4 are blocked over the SRAMs and M6 carries the
+   straps. Since e4b124d the flow keeps each channel for its own pair's logic from global
+   placement through global routing (`RETX_BANK_CHANNELS=1`) and repairs slew, setup and hold on
+   global-route parasitics (`RETX_GRT_REPAIR=1`). On run 023's netlist with the trunk of ee0614f
+   that reads -173.4 ps (TNS -340,050 ps) after the global-route stage with the channels (run
+   027), against -291.1 ps (TNS -842,972 ps) without them (run 028) and -559.7 ps with neither
+   (run 026). The stage takes 1 h 54 min at 8 threads, single-threaded for most of it. Run 027's
+   worst path is 50 cells of logic from `u_range_walker.job[64]` to the enable of a copy of the
+   walker's tag clock gate, about 170 ps over after sizing and buffering: the remaining misses
+   are logic depth in the frozen RTL and the enables of gate copies (item 4), which the flow
+   does not remove.
+2. Routing. `make signoff` caps detailed routing at its first iteration. Run 023 left 94,524
+   violations by the router's count (run 019: 92,695), and the sign-off run counted 3,102
+   shorts; run 030, the trunk of ee0614f on the same placement, left 94,256. Run 015's two
+   iterations went from 126,265 to 45,402. A capped route cannot be carried on in a later
+   session: given run 023's route, the router started again from pin access and stopped on
+   five pins without an access point (run 029). No route has been run to convergence.
+3. Clock tree. Since ee0614f no trunk buffer stands in a channel or over a row macro, sinks on
+   both sides of the row are cut along its middle, and the fabric clock's gates get copies at
+   their flops. Routed on run 023's placement (run 030) that tree reads 390.3 ps insertion and
+   94.9 ps skew at SS, against 506.1 and 194.8 ps for run 023's tree and the specification's
+   350 and 80 ps; at global route it read 377.1 ps (run 026). With the bank channels, the
+   global-route probe reads a latency of 264.5 to 357.1 ps (run 027).
 4. Clock-gate enables and hold buffers. The worst endpoints are gate-copy enables, because a
    gate's clock pin stands one leaf stage ahead of the flops. Placement budgets that stage as
    ideal latency on the flops (`flow/leaf_budget.tcl`). Hold buffers on flop outputs that feed
@@ -197,12 +199,16 @@ through placement on the trimmed platform (`make place`, which ends with setup r
 `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl`.
 `FLOW_THREADS` (default 8) sets every thread count of the flow, since runs repeat exactly only
 at a fixed one. From a clean clone of 0bf4808 it took 61 minutes (3,649 s) alone on the machine, and
-115 minutes for 2aa65b0 beside a sign-off run, inside the 180-minute bound but not the 20
+115 minutes for 2aa65b0 beside a sign-off run, and 88 minutes (5,263 s) for e4b124d beside a
+detailed route, inside the 180-minute bound but not the 20
 minutes aimed at. `make signoff` builds everything that is
 missing, from synthesis through the clock tree, routing (detailed routing capped at its first
 iteration, `DETAILED_ROUTE_END_ITERATION`), GDS and SPEF, then runs the full `signoff run` and,
 beside it, the project's own checks (`doc/signoff.rst`, `make own-checks`), and fails if any of
-them fails. Run 023 took 5 h 51 min from an empty build folder to the verdict in one invocation at 12 flow threads and 12 sign-off jobs, sharing the machine with a CI run and other flow runs. `make pto-order`
+them fails. Run 023 took 5 h 51 min from an empty build folder to the verdict in one invocation at 12 flow threads and 12 sign-off jobs, sharing the machine with a CI run and other flow runs.
+Since e4b124d the global-route stage also repairs (`RETX_GRT_REPAIR=1`), which took it from
+44 min (run 023) to 1 h 54 min (run 027), so the same invocation now needs about 7 hours; each
+stage keeps its result, and a later invocation starts from the first stage whose inputs changed. `make pto-order`
 runs the PTO order case of item 5, which fails on the frozen RTL. Other targets: `make bench`, `make function`, `make own-checks`, `make model` (Murphi
 models, outside CI), `make synth`, `make floorplan`, `make place`, `make place-report`, `make cts`,
 `make grt`, `make route`, `make finish`, `make views`, `make drop`, `make bumps`, `make picture`,
