@@ -63,3 +63,36 @@ worst path after the stage runs from ``u_range_walker.job[64]`` to the enable of
 walker's tag clock gate: 50 cells of logic, with the last 108.5 ps on a buffered net out to the
 copy. That is a logic-depth path of the frozen RTL, which sizing and buffering leave about 170 ps
 short; the next worst end at walker and intake registers of the same kind.
+
+Detailed route
+--------------
+
+Run 027's global route was then detail-routed with ``DETAILED_ROUTE_END_ITERATION=4`` at 12
+threads (29.3 GB peak, 2 h 28 min in all), beside a CI run and a sign-off check for part of the time. The router's
+count (DRT-0199) after each iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Time
+   * - 0
+     - 102,205
+     - 21 min (after 8 min of pin access and 1 min of track assignment)
+   * - 1
+     - 34,182
+     - 24 min
+   * - 2
+     - 31,081
+     - 21 min
+   * - 3
+     - 10,105 (shorts 2,147; end-of-line keep-outs 4,247, 1,908 of them on M2)
+     - 38 min
+   * - 4
+     - 8,195 (shorts 1,878; end-of-line keep-outs 3,418, 1,335 of them on M2)
+     - 31 min
+
+Iteration 1 takes two thirds of the violations away and iteration 3 two thirds of the rest, while
+iterations 2 and 4 gain less; the route is not converged at 8,195. Run 030, the same trunk
+without the channels, left 94,256 after iteration 0, against 102,205 here.

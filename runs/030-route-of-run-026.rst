@@ -37,3 +37,9 @@ The trunk takes 116 ps off the insertion and half the skew, routed, but both sti
 specification's 350 ps and 80 ps at SS. Routed insertion is 13.2 ps above run 026's global-route
 probe (377.1 ps). Setup is no better, since the worst paths are the data nets that detour round
 the bank row, which run 030 leaves unrepaired; run 027 takes those on.
+
+A sign-off run of the ``clocks`` check alone on run 030's database (``signoff run --only clocks``,
+3 jobs, 78 min) passed 14 of 16 items: the port registers pass, and the fabric clock pin of
+``u_ahb_registers.address[5]``, 140.5 ps in run 023, is no longer over the limit. One core-clock
+pin is: ``u_ack_buffer.arrive_conn[0]`` at 99.3 ps of slew at TT against 60 ps, in both modes,
+the same register that has the longest insertion.

@@ -59,12 +59,12 @@ commits from run 023's netlist, read by the flow's reports, a global-route probe
 | Setup, routed and extracted | 0 ps at SS, TT and FF | -665.65 ps at SS (13,896 of 51,528 endpoints), -375.7 ps at TT, -207.2 ps at FF | 023, sign-off `slack` |
 | Hold, routed and extracted | 0 ps | -42.9 ps at SS (59 endpoints), -64.0 ps at TT (239), -82.2 ps at FF (483) | 023, sign-off `slack` |
 | Global-route overflow | 0 | 0 | 023 |
-| Detailed routing | no violation | 94,524 violations after the first iteration, where the run is capped; 94,256 with the trunk of ee0614f | 023; 030 |
+| Detailed routing | no violation | 94,524 violations after the first iteration, where the run is capped; 94,256 with the trunk of ee0614f; with the bank channels and the repair after global routing, 8,195 after iterations 0 to 4 (1,878 shorts) | 023; 030; 027 |
 | DRC | no violation | 3 of 22 judged rules pass (M3.S.6 2,085, M4.AUX.3 1,299, M4.S.1 946, M4.S.2 370, M2.S.6 288 and others) | 023, sign-off `drc` |
 | LVS | no short or open | 3,102 shorts, VDD to VSS among them | 023, sign-off `lvs` |
 | Slew and capacitance | within the library limits | 4,641 pins over the slew limit at SS (worst 1.373 ns), 13 over capacitance | 023, sign-off `electrical` |
 | Core-clock insertion, skew | 350 ps, 80 ps at SS | 390.3 ps and 94.9 ps routed with the trunk of ee0614f (TT 319.4 and 84.5, FF 282.9 and 79.3), against 506.1 ps and 194.8 ps for run 023's tree on the same placement | 030, 023 (own `clock_tree`) |
-| Port register clock skew | at most 55.55 ps | passes at every corner; one AHB register clock pin at 140.5 ps of slew at TT against 60 ps (25.3 ps on global-route parasitics with the fabric gate copies of ee0614f) | 023, sign-off `clocks`; 025 |
+| Port register clock skew | at most 55.55 ps | passes at every corner; one AHB register clock pin at 140.5 ps of slew at TT against 60 ps; routed with the tree of ee0614f that pin passes and one core-clock pin (`u_ack_buffer.arrive_conn[0]`) reads 99.3 ps | 023, sign-off `clocks`; 030, sign-off `clocks` alone |
 | Static IR drop per rail | at most 3% | passes, 2.17% on VDD and 1.78% on VSS with the bump feed points of the floorplan | 023, sign-off `ir` |
 | Power at the sign-off corner | figure only | 91.43 mW | 023, sign-off `power` |
 | Idle to full-load standard-cell power | at most 15% | 58.0% (14.80 mW idle, 25.52 mW full load) | 023 (own `power_ratio`); breakdown of run 015 in `runs/015-idle-power.rst` |
@@ -120,7 +120,10 @@ Open, in order:
    shorts; run 030, the trunk of ee0614f on the same placement, left 94,256. Run 015's two
    iterations went from 126,265 to 45,402. A capped route cannot be carried on in a later
    session: given run 023's route, the router started again from pin access and stopped on
-   five pins without an access point (run 029). No route has been run to convergence.
+   five pins without an access point (run 029). Run 027 (the bank channels, the trunk of ee0614f
+   and the repair after global routing) was routed with iterations 0 to 4: 102,205, 34,182,
+   31,081, 10,105 and 8,195 violations after iterations 0 to 4 (1,878 shorts left), at 21 to
+   38 min an iteration on 12 threads. `make signoff` still stops after iteration 0. No route has been run to convergence.
 3. Clock tree. Since ee0614f no trunk buffer stands in a channel or over a row macro, sinks on
    both sides of the row are cut along its middle, and the fabric clock's gates get copies at
    their flops. Routed on run 023's placement (run 030) that tree reads 390.3 ps insertion and
