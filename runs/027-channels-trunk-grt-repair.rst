@@ -96,3 +96,10 @@ count (DRT-0199) after each iteration:
 Iteration 1 takes two thirds of the violations away and iteration 3 two thirds of the rest, while
 iterations 2 and 4 gain less; the route is not converged at 8,195. Run 030, the same trunk
 without the channels, left 94,256 after iteration 0, against 102,205 here.
+
+Fill and the flow's final report (extracted parasitics, both corners loaded) followed: setup
+-257.2 ps at SS (TNS -493,722 ps), against -665.7 ps (TNS -3,622,674 ps) for run 023, and hold
+-2.6 ps (TNS -4.6 ps), against -82.2 ps. The worst routed path runs from
+``u_range_walker.retire_conn[1]`` to ``u_record_intake.lookup_in_flight[11]``, with one wire
+buffer stage of 130.4 ps. The core-clock latency reads 273.2 to 388.5 ps at SS in that report.
+No sign-off run has read this database.

@@ -210,10 +210,10 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - not run
      - 4,925 hold buffers, 472 trunk buffers; core-clock latency 256.5 to 377.1 ps on global-route parasitics (run 023: 266.9 to 477.6)
    * - `027 <027-channels-trunk-grt-repair.rst>`_ bank channels through global routing, the trunk of ee0614f and the repair after global routing, run 023's netlist
-     - detailed route, iterations 0 to 4
-     - -51.6 placed; -336.7 after the tree; -173.4 on global-route parasitics after the repair there
-     - -8,400 placed; -310,784 after the tree; -340,050 after the global-route repair
-     - +10.0 after the tree; +25.8 at SS after the global-route repair
+     - detailed route, iterations 0 to 4; fill and final report
+     - -51.6 placed; -336.7 after the tree; -173.4 on global-route parasitics after the repair there; -257.2 routed and extracted (flow report)
+     - -8,400 placed; -310,784 after the tree; -340,050 after the global-route repair; -493,722 routed
+     - +10.0 after the tree; +25.8 at SS after the global-route repair; -2.6 routed (flow report)
      - 0
      - 8,195 after iteration 4 (102,205 after iteration 0)
      - 4,839 hold buffers at the tree, 945 after global routing; 456 slew buffers after global routing

@@ -56,8 +56,8 @@ commits from run 023's netlist, read by the flow's reports, a global-route probe
 | Setup at SS with OCV, placed | WNS no worse than -55 ps | -62.6 ps with the leaf stage budgeted at 100 ps (TNS -598.1 ps); -51.6 ps (TNS -8,400 ps) from the same netlist with the bank channels, the default since e4b124d; run 019, with a 0.2% larger die, reached -22.8 ps | 023; 027 |
 | Setup at SS after the tree, flow | 0 ps | -282.6 ps after hold repair, with no setup repair after the tree; -237.8 ps with the trunk of ee0614f on the same placement; -336.7 ps with that trunk and the bank channels | 023; 026; 027 |
 | Setup at SS on global-route parasitics | 0 ps | -173.4 ps (TNS -340,050 ps, 6,725 endpoints) after the repair after global routing, with the bank channels and the trunk of ee0614f; -291.1 ps (TNS -842,972 ps) with the same repair and trunk but no channels; -559.7 ps with that trunk and no repair, against -564.6 ps for run 023's tree | 027; 028; 026 |
-| Setup, routed and extracted | 0 ps at SS, TT and FF | -665.65 ps at SS (13,896 of 51,528 endpoints), -375.7 ps at TT, -207.2 ps at FF | 023, sign-off `slack` |
-| Hold, routed and extracted | 0 ps | -42.9 ps at SS (59 endpoints), -64.0 ps at TT (239), -82.2 ps at FF (483) | 023, sign-off `slack` |
+| Setup, routed and extracted | 0 ps at SS, TT and FF | -665.65 ps at SS (13,896 of 51,528 endpoints), -375.7 ps at TT, -207.2 ps at FF; with the bank channels and the repair after global routing, -257.2 ps at SS (TNS -493,722 ps) in the flow's final report | 023, sign-off `slack`; 027, flow report |
+| Hold, routed and extracted | 0 ps | -42.9 ps at SS (59 endpoints), -64.0 ps at TT (239), -82.2 ps at FF (483); -2.6 ps (TNS -4.6 ps) in run 027's final flow report | 023, sign-off `slack`; 027, flow report |
 | Global-route overflow | 0 | 0 | 023 |
 | Detailed routing | no violation | 94,524 violations after the first iteration, where the run is capped; 94,256 with the trunk of ee0614f; with the bank channels and the repair after global routing, 8,195 after iterations 0 to 4 (1,878 shorts) | 023; 030; 027 |
 | DRC | no violation | 3 of 22 judged rules pass (M3.S.6 2,085, M4.AUX.3 1,299, M4.S.1 946, M4.S.2 370, M2.S.6 288 and others) | 023, sign-off `drc` |
@@ -114,7 +114,9 @@ Open, in order:
    worst path is 50 cells of logic from `u_range_walker.job[64]` to the enable of a copy of the
    walker's tag clock gate, about 170 ps over after sizing and buffering: the remaining misses
    are logic depth in the frozen RTL and the enables of gate copies (item 4), which the flow
-   does not remove.
+   does not remove. Routed with iterations 0 to 4 and extracted, run 027 reads -257.2 ps
+   (TNS -493,722 ps) and hold -2.6 ps in the flow's final report, against -665.7 ps and
+   -82.2 ps for run 023; no sign-off run has read it.
 2. Routing. `make signoff` caps detailed routing at its first iteration. Run 023 left 94,524
    violations by the router's count (run 019: 92,695), and the sign-off run counted 3,102
    shorts; run 030, the trunk of ee0614f on the same placement, left 94,256. Run 015's two
