@@ -103,3 +103,8 @@ Fill and the flow's final report (extracted parasitics, both corners loaded) fol
 ``u_range_walker.retire_conn[1]`` to ``u_record_intake.lookup_in_flight[11]``, with one wire
 buffer stage of 130.4 ps. The core-clock latency reads 273.2 to 388.5 ps at SS in that report.
 No sign-off run has read this database.
+
+The own ``clock_tree`` check on the routed, extracted database reads 365.5 ps insertion and
+69.0 ps skew at SS (295.5 and 60.5 ps at TT, 259.5 and 56.9 ps at FF), with a worst clock-pin
+slew of 126.5 ps at SS: skew is within the specification's 80 ps, and insertion 15.5 ps over
+its 350 ps. Run 030, the same trunk without the channels, read 390.3 and 94.9 ps.

@@ -216,7 +216,7 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - +10.0 after the tree; +25.8 at SS after the global-route repair; -2.6 routed (flow report)
      - 0
      - 8,195 after iteration 4 (102,205 after iteration 0)
-     - 4,839 hold buffers at the tree, 945 after global routing; 456 slew buffers after global routing
+     - 4,839 hold buffers at the tree, 945 after global routing; 456 slew buffers after global routing; core-clock insertion 365.5 ps and skew 69.0 ps at SS routed
    * - `028 <028-grt-repair-without-channels.rst>`_ repair after global routing on run 026's tree, no bank channels
      - global route
      - -291.1 on global-route parasitics after the repair there (-559.7 before it, run 026)

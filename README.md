@@ -63,7 +63,7 @@ commits from run 023's netlist, read by the flow's reports, a global-route probe
 | DRC | no violation | 3 of 22 judged rules pass (M3.S.6 2,085, M4.AUX.3 1,299, M4.S.1 946, M4.S.2 370, M2.S.6 288 and others) | 023, sign-off `drc` |
 | LVS | no short or open | 3,102 shorts, VDD to VSS among them | 023, sign-off `lvs` |
 | Slew and capacitance | within the library limits | 4,641 pins over the slew limit at SS (worst 1.373 ns), 13 over capacitance | 023, sign-off `electrical` |
-| Core-clock insertion, skew | 350 ps, 80 ps at SS | 390.3 ps and 94.9 ps routed with the trunk of ee0614f (TT 319.4 and 84.5, FF 282.9 and 79.3), against 506.1 ps and 194.8 ps for run 023's tree on the same placement | 030, 023 (own `clock_tree`) |
+| Core-clock insertion, skew | 350 ps, 80 ps at SS | 365.5 ps and 69.0 ps routed with the trunk of ee0614f and the bank channels (TT 295.5 and 60.5, FF 259.5 and 56.9): skew passes, insertion is 15.5 ps over; 390.3 and 94.9 ps for that trunk without the channels on run 023's placement, 506.1 and 194.8 ps for run 023's tree | 027, 030, 023 (own `clock_tree`) |
 | Port register clock skew | at most 55.55 ps | passes at every corner; one AHB register clock pin at 140.5 ps of slew at TT against 60 ps; routed with the tree of ee0614f that pin passes and one core-clock pin (`u_ack_buffer.arrive_conn[0]`) reads 99.3 ps | 023, sign-off `clocks`; 030, sign-off `clocks` alone |
 | Static IR drop per rail | at most 3% | passes, 2.17% on VDD and 1.78% on VSS with the bump feed points of the floorplan | 023, sign-off `ir` |
 | Power at the sign-off corner | figure only | 91.43 mW | 023, sign-off `power` |
@@ -131,7 +131,9 @@ Open, in order:
    their flops. Routed on run 023's placement (run 030) that tree reads 390.3 ps insertion and
    94.9 ps skew at SS, against 506.1 and 194.8 ps for run 023's tree and the specification's
    350 and 80 ps; at global route it read 377.1 ps (run 026). With the bank channels, the
-   global-route probe reads a latency of 264.5 to 357.1 ps (run 027).
+   global-route probe reads a latency of 264.5 to 357.1 ps, and routed (run 027) the own check
+   reads 365.5 ps insertion and 69.0 ps skew at SS: skew within the 80 ps, insertion 15.5 ps
+   over the 350 ps.
 4. Clock-gate enables and hold buffers. The worst endpoints are gate-copy enables, because a
    gate's clock pin stands one leaf stage ahead of the flops. Placement budgets that stage as
    ideal latency on the flops (`flow/leaf_budget.tcl`). Hold buffers on flop outputs that feed
