@@ -71,6 +71,7 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export RETX_SCAN_STITCH_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export RETX_SCAN_OUT_BUFFERS_TCL = $(FLOW_DIR)/scan_out_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/after_global_place.tcl
 # Timing-driven placement and the repair after it see the tree's leaf stage (leaf_budget.tcl).
 export RETX_LEAF_BUDGET_TCL = $(FLOW_DIR)/leaf_budget.tcl
