@@ -108,3 +108,54 @@ The own ``clock_tree`` check on the routed, extracted database reads 365.5 ps in
 69.0 ps skew at SS (295.5 and 60.5 ps at TT, 259.5 and 56.9 ps at FF), with a worst clock-pin
 slew of 126.5 ps at SS: skew is within the specification's 80 ps, and insertion 15.5 ps over
 its 350 ps. Run 030, the same trunk without the channels, read 390.3 and 94.9 ps.
+
+Sign-off checks on the routed database
+--------------------------------------
+
+``signoff run --only slack,clocks,electrical,parasitics`` and ``--only routing,antenna,drc,lvs``
+(4 jobs each, side by side) read run 027's final database, GDS and netlist with the
+configuration of 4b1d0ff. This is no sign-off run: the other checks were not run on it, and its
+figures are not in ``runs/signoff.csv``. Against the full run 023:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 027
+     - Run 023
+   * - ``slack``
+     - setup -257.21 ps at SS (7,227 of 51,358 endpoints, TNS -493.4 ns), -3.78 ps at TT
+       (1 endpoint), met at FF; hold -3.57 ps at FF in both modes (28 endpoints, from the
+       ``rec_valid`` input to ``u_record_intake.port_valid``), met at SS and TT
+     - setup -665.65 ps at SS, -375.7 ps at TT, -207.2 ps at FF; hold -42.9, -64.0 and -82.2 ps
+   * - ``clocks``
+     - every item passes (16 of 17; the 17th is the stale pending row for this check)
+     - clock-pin slew of 140.5 ps at TT on ``u_ahb_registers.address[5]``
+   * - ``electrical``
+     - 900 pins over the slew limit at SS (worst 0.664 ns), 318 at TT, 349 at FF; capacitance
+       within its limits; seven ``scan_out`` ports on a flop's output net with no port buffer
+     - 4,641 pins over the slew limit at SS (worst 1.373 ns), 13 over capacitance; the same
+       seven ports
+   * - ``parasitics``
+     - passes
+     - passes
+   * - ``routing``
+     - 4 of 44 items pass; 8,195 router markers, 1,663 shorts
+     - 4 of 47 items; 78,038 markers, 11,081 shorts
+   * - ``drc``
+     - 3 of 15 judged rules pass, 214 markers (M4.S.2 54, M3.S.6 46, M5.S.2 24, M2.S.6 18,
+       M4.AUX.3 18, V4.S 17, M4.S.1 16 and smaller)
+     - 3 of 22 rules; M3.S.6 2,085, M4.AUX.3 1,299, M4.S.1 946 and others
+   * - ``lvs``
+     - 83 shorts, VDD to VSS among them
+     - 3,102 shorts
+   * - ``antenna``
+     - not applicable (the kit has no antenna rules)
+     - not applicable
+
+The checks took 13 to 111 min each (``drc`` 111 min, ``routing`` 95 min, ``clocks`` 89 min).
+The worst setup path (``runs/027-worst-path.txt``) passes 28 cells from
+``u_range_walker.retire_conn[1]`` to ``u_record_intake.lookup_in_flight[11]``, with two buffer
+stages on long wires of 119.5 and 130.4 ps, and its capture clock arrives 62.2 ps before its
+launch clock: the launch branch takes 78.0 ps in one level-3 trunk stage, against 59.9 ps on the
+capture branch. At TT the same path is 3.78 ps short.

@@ -210,12 +210,12 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - not run
      - 4,925 hold buffers, 472 trunk buffers; core-clock latency 256.5 to 377.1 ps on global-route parasitics (run 023: 266.9 to 477.6)
    * - `027 <027-channels-trunk-grt-repair.rst>`_ bank channels through global routing, the trunk of ee0614f and the repair after global routing, run 023's netlist
-     - detailed route, iterations 0 to 4; fill and final report
-     - -51.6 placed; -336.7 after the tree; -173.4 on global-route parasitics after the repair there; -257.2 routed and extracted (flow report)
-     - -8,400 placed; -310,784 after the tree; -340,050 after the global-route repair; -493,722 routed
-     - +10.0 after the tree; +25.8 at SS after the global-route repair; -2.6 routed (flow report)
+     - detailed route, iterations 0 to 4; fill and final report; ``signoff --only`` slack, clocks, electrical, parasitics, routing, antenna, drc, lvs
+     - -51.6 placed; -336.7 after the tree; -173.4 on global-route parasitics after the repair there; -257.2 routed and extracted (flow report), -257.21 at SS and -3.78 at TT (``slack``)
+     - -8,400 placed; -310,784 after the tree; -340,050 after the global-route repair; -493,722 routed (flow report), -493,400 (``slack``)
+     - +10.0 after the tree; +25.8 at SS after the global-route repair; -2.6 routed (flow report), -3.57 at FF (``slack``)
      - 0
-     - 8,195 after iteration 4 (102,205 after iteration 0)
+     - 8,195 after iteration 4 (102,205 after iteration 0); ``drc`` 214 markers, ``lvs`` 83 shorts
      - 4,839 hold buffers at the tree, 945 after global routing; 456 slew buffers after global routing; core-clock insertion 365.5 ps and skew 69.0 ps at SS routed
    * - `028 <028-grt-repair-without-channels.rst>`_ repair after global routing on run 026's tree, no bank channels
      - global route

@@ -9,20 +9,25 @@ hardened block on ASAP7 with the seven-layer stack (M1 to M7), with a 900 MHz co
 AHB-Lite fabric clock and twelve SRAM macros. The specification is `doc/spec.rst`, the ports and
 registers are in `doc/interface.rst`, and the integration notes are in `doc/integration.rst`.
 
-![Routed layout of run 023](runs/023-routed.png)
+![Routed layout of run 027](runs/027-routed.png)
 
-The picture is the detailed-routed design of run 023, drawn from its GDS by
-`flow/route_picture.py` (wire density on M3 to M5). The eight record banks stand in facing pairs
-across the middle, with the rebuild queue at the west edge, the ACK buffer at the east edge and
-the connection-state SRAM in the south-east corner. The route was capped at its first iteration
-and is not clean.
+The picture is the detailed-routed design of run 027 (the flow's defaults since e4b124d on run
+023's netlist), drawn from its GDS by `flow/route_picture.py` (wire density on M3 to M5). The eight
+record banks stand in facing pairs across the middle, with the rebuild queue at the west edge, the
+ACK buffer at the east edge and the connection-state SRAM in the south-east corner. The dark spots
+at the tops of the four channels between facing banks are where the pairs' logic was legalized,
+and where 7,697 of the 8,195 violations that the router left after five iterations lie (item 2).
+Run 023's capped route is in `runs/023-routed.png`.
 
 **The design is not signed off.** Run 023 is a `make signoff` of d84e127 from a clean clone in
 one invocation: synthesis of the frozen RTL to GDS at the fixed outline, then the full sign-off
 run and the project's own checks. It ended SIGNOFF OPEN with 20 checks passed and every failing check listed in `signoff/pending`; `goals` now passes at the fixed outline. The open ones are
 timing, clock insertion and skew, slew, the capped route's spacing violations and shorts, and
-the size. Runs 024 to 030 changed the flow after it and were taken to global or detailed
-routing from run 023's netlist, without a sign-off run.
+the size. Runs 024 to 031 changed the flow after it and were taken to global or detailed
+routing from run 023's netlist. Run 027, the flow's defaults since e4b124d, was routed with five
+router iterations, and the timing, clock, electrical, routing, DRC and LVS checks of `signoff` read
+it (`signoff run --only`, no sign-off run): setup -257.21 ps at SS, hold -3.57 ps at FF, 8,195
+router markers, 214 DRC markers, 83 shorts, and the `clocks` check passes.
 
 ## RTL freeze
 
@@ -43,9 +48,10 @@ outline.
 ## Status
 
 Figures come from the runs in `runs/` (table in `runs/README.rst`). The full sign-off figures
-are those of run 023, recorded in `runs/signoff.csv`. Runs 024 to 030 are trials of later
+are those of run 023, recorded in `runs/signoff.csv`. Runs 024 to 031 are trials of later
 commits from run 023's netlist, read by the flow's reports, a global-route probe and the own
-`clock_tree` check, not by a sign-off run.
+`clock_tree` check; run 027's routed database was also read by six checks of `signoff`
+(`signoff run --only`, `runs/027-channels-trunk-grt-repair.rst`), which is not a sign-off run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -56,15 +62,15 @@ commits from run 023's netlist, read by the flow's reports, a global-route probe
 | Setup at SS with OCV, placed | WNS no worse than -55 ps | -62.6 ps with the leaf stage budgeted at 100 ps (TNS -598.1 ps); -51.6 ps (TNS -8,400 ps) from the same netlist with the bank channels, the default since e4b124d; run 019, with a 0.2% larger die, reached -22.8 ps | 023; 027 |
 | Setup at SS after the tree, flow | 0 ps | -282.6 ps after hold repair, with no setup repair after the tree; -237.8 ps with the trunk of ee0614f on the same placement; -336.7 ps with that trunk and the bank channels | 023; 026; 027 |
 | Setup at SS on global-route parasitics | 0 ps | -173.4 ps (TNS -340,050 ps, 6,725 endpoints) after the repair after global routing, with the bank channels and the trunk of ee0614f; -291.1 ps (TNS -842,972 ps) with the same repair and trunk but no channels; -559.7 ps with that trunk and no repair, against -564.6 ps for run 023's tree | 027; 028; 026 |
-| Setup, routed and extracted | 0 ps at SS, TT and FF | -665.65 ps at SS (13,896 of 51,528 endpoints), -375.7 ps at TT, -207.2 ps at FF; with the bank channels and the repair after global routing, -257.2 ps at SS (TNS -493,722 ps) in the flow's final report | 023, sign-off `slack`; 027, flow report |
-| Hold, routed and extracted | 0 ps | -42.9 ps at SS (59 endpoints), -64.0 ps at TT (239), -82.2 ps at FF (483); -2.6 ps (TNS -4.6 ps) in run 027's final flow report | 023, sign-off `slack`; 027, flow report |
+| Setup, routed and extracted | 0 ps at SS, TT and FF | -665.65 ps at SS (13,896 of 51,528 endpoints), -375.7 ps at TT, -207.2 ps at FF; with the bank channels and the repair after global routing, -257.21 ps at SS (7,227 of 51,358 endpoints, TNS -493.4 ns), -3.78 ps at TT (1 endpoint), met at FF | 023, sign-off `slack`; 027, `signoff --only slack` |
+| Hold, routed and extracted | 0 ps | -42.9 ps at SS (59 endpoints), -64.0 ps at TT (239), -82.2 ps at FF (483); run 027: met at SS and TT, -3.57 ps at FF (28 endpoints, from the `rec_valid` input) | 023, sign-off `slack`; 027, `signoff --only slack` |
 | Global-route overflow | 0 | 0 | 023 |
-| Detailed routing | no violation | 94,524 violations after the first iteration, where the run is capped; 94,256 with the trunk of ee0614f; with the bank channels and the repair after global routing, 8,195 after iterations 0 to 4 (1,878 shorts) | 023; 030; 027 |
-| DRC | no violation | 3 of 22 judged rules pass (M3.S.6 2,085, M4.AUX.3 1,299, M4.S.1 946, M4.S.2 370, M2.S.6 288 and others) | 023, sign-off `drc` |
-| LVS | no short or open | 3,102 shorts, VDD to VSS among them | 023, sign-off `lvs` |
-| Slew and capacitance | within the library limits | 4,641 pins over the slew limit at SS (worst 1.373 ns), 13 over capacitance | 023, sign-off `electrical` |
+| Detailed routing | no violation | 94,524 violations after the first iteration, where the run is capped; 94,256 with the trunk of ee0614f; with the bank channels and the repair after global routing, 8,195 after iterations 0 to 4 (1,878 shorts; the `routing` check: 4 of 44 items pass, 1,663 shorts), 7,697 of them at the tops of the bank channels | 023; 030; 027, router and `signoff --only routing` |
+| DRC | no violation | 3 of 22 judged rules pass (M3.S.6 2,085, M4.AUX.3 1,299, M4.S.1 946, M4.S.2 370, M2.S.6 288 and others); run 027: 3 of 15 judged rules pass, 214 markers (M4.S.2 54, M3.S.6 46, M5.S.2 24 and smaller) | 023, sign-off `drc`; 027, `signoff --only drc` |
+| LVS | no short or open | 3,102 shorts, VDD to VSS among them; run 027: 83 shorts, VDD to VSS among them | 023, sign-off `lvs`; 027, `signoff --only lvs` |
+| Slew and capacitance | within the library limits | 4,641 pins over the slew limit at SS (worst 1.373 ns), 13 over capacitance; run 027: 900 pins over slew at SS (worst 0.664 ns), 318 at TT, 349 at FF, capacitance within limits; in both, seven `scan_out` ports with no port buffer (one is added after stitching since c59826a, not yet rebuilt) | 023, sign-off `electrical`; 027, `signoff --only electrical` |
 | Core-clock insertion, skew | 350 ps, 80 ps at SS | 365.5 ps and 69.0 ps routed with the trunk of ee0614f and the bank channels (TT 295.5 and 60.5, FF 259.5 and 56.9): skew passes, insertion is 15.5 ps over; 390.3 and 94.9 ps for that trunk without the channels on run 023's placement, 506.1 and 194.8 ps for run 023's tree | 027, 030, 023 (own `clock_tree`) |
-| Port register clock skew | at most 55.55 ps | passes at every corner; one AHB register clock pin at 140.5 ps of slew at TT against 60 ps; routed with the tree of ee0614f that pin passes and one core-clock pin (`u_ack_buffer.arrive_conn[0]`) reads 99.3 ps | 023, sign-off `clocks`; 030, sign-off `clocks` alone |
+| Port register clock skew | at most 55.55 ps | passes at every corner; one AHB register clock pin at 140.5 ps of slew at TT against 60 ps; routed with the tree of ee0614f that pin passes and one core-clock pin (`u_ack_buffer.arrive_conn[0]`) reads 99.3 ps; with the bank channels as well the whole check passes | 023, sign-off `clocks`; 030 and 027, `signoff --only clocks` |
 | Static IR drop per rail | at most 3% | passes, 2.17% on VDD and 1.78% on VSS with the bump feed points of the floorplan | 023, sign-off `ir` |
 | Power at the sign-off corner | figure only | 91.43 mW | 023, sign-off `power` |
 | Idle to full-load standard-cell power | at most 15% | 58.0% (14.80 mW idle, 25.52 mW full load) | 023 (own `power_ratio`); breakdown of run 015 in `runs/015-idle-power.rst` |
@@ -82,7 +88,7 @@ commits from run 023's netlist, read by the flow's reports, a global-route probe
 | Line and branch coverage | at least 90% | 98.99% lines (2,059 of 2,080), 96.31% branches (836 of 868) | `make function` at d11c409 |
 | Mutants caught | at least 85% | 26 of 30 (86.7%, 16 of 20 control), four survivors explained under item 8 | `make function` at d11c409; same survivors in run 023 |
 | Protocol models | no error | both pass, seven broken variants fail | 218e69f |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: 20 passed; open `size`, `routing` (4 of 47 items; 78,038 router markers, 11,081 shorts), `drc`, `lvs`, `slack`, `clocks`, `electrical`, each with its pending row | 023 at d84e127 (2 h 24 min, 12 jobs) |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: 20 passed; open `size`, `routing` (4 of 47 items; 78,038 router markers, 11,081 shorts), `drc`, `lvs`, `slack`, `clocks`, `electrical`, each with its pending row; on run 027's routed database `clocks` and `parasitics` pass and `slack`, `electrical`, `routing`, `drc` and `lvs` stay open (SIGNOFF PARTIAL runs) | 023 at d84e127 (2 h 24 min, 12 jobs); 027 with 4b1d0ff's configuration |
 
 The slice is one flat level, so the flat timing check across a hierarchy does not apply.
 
@@ -114,9 +120,11 @@ Open, in order:
    worst path is 50 cells of logic from `u_range_walker.job[64]` to the enable of a copy of the
    walker's tag clock gate, about 170 ps over after sizing and buffering: the remaining misses
    are logic depth in the frozen RTL and the enables of gate copies (item 4), which the flow
-   does not remove. Routed with iterations 0 to 4 and extracted, run 027 reads -257.2 ps
-   (TNS -493,722 ps) and hold -2.6 ps in the flow's final report, against -665.7 ps and
-   -82.2 ps for run 023; no sign-off run has read it.
+   does not remove. Routed with iterations 0 to 4 and extracted, run 027 reads -257.21 ps at SS
+   (7,227 endpoints, TNS -493.4 ns), -3.78 ps at TT and hold -3.57 ps at FF in `signoff`'s
+   `slack` check, against -665.65 ps and -82.2 ps for run 023. Its worst path has two
+   wire-buffer stages of 120 and 130 ps and 62 ps of clock skew against it
+   (`runs/027-worst-path.txt`).
 2. Routing. `make signoff` caps detailed routing at its first iteration. Run 023 left 94,524
    violations by the router's count (run 019: 92,695), and the sign-off run counted 3,102
    shorts; run 030, the trunk of ee0614f on the same placement, left 94,256. Run 015's two
