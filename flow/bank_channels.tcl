@@ -1,5 +1,8 @@
 # Bank channels: regions for each pair's own logic, and the cells that the repair adds in the bank row
 set block [ord::get_db_block]
+if {!([string is double -strict $::env(RETX_CHANNEL_DENSITY)] && $::env(RETX_CHANNEL_DENSITY) >= 0 && $::env(RETX_CHANNEL_DENSITY) <= 1)} {
+    utl::error FLW 929 "bank channels: RETX_CHANNEL_DENSITY must lie in \[0, 1\], not '$::env(RETX_CHANNEL_DENSITY)'"
+}
 
 proc sequential {inst} {
     return [regexp {^(DFF|SDF|DHL|DLL|ICG|TAP)} [[$inst getMaster] getName]]
@@ -98,16 +101,32 @@ for {set pair 0} {$pair < 4} {incr pair} {
     odb::dbBox_create $region $left $bottom $right $top
     set group [odb::dbGroup_create $region bank_channel_$pair]
 
-    # Global placement left the members outside the channel. Each goes to the middle of the channel,
-    # level with the SRAM pin that it connects to, or to the nearer end; legalization spreads them.
+    # Global placement left the members outside the channel. One that connects to an SRAM pin goes to
+    # the middle of the channel, level with that pin. The others go to the end nearer to where global
+    # placement put them, or with RETX_CHANNEL_DENSITY above 0 enter from that end and are stacked
+    # into the channel at that density, in the order of their distance from the row, below the mouth
+    # that the soft blockage keeps clear (macro_place.tcl). Legalization spreads them across. Sent to
+    # the nearer end, they filled the top 5 um of the outer channels to 54% and 61% of their area in
+    # run 027, against 5% to 20% further down (config.mk gives the routing result of both).
     set middle [expr {($left + $right) / 2}]
+    set width [expr {$right - $left}]
+    set mouth_top 0
+    set mouth_bottom 0
+    foreach candidate [$block getBlockages] {
+        set box [$candidate getBBox]
+        if {![$candidate isSoft] || [$box xMin] != $left || [$box xMax] != $right} continue
+        if {[$box yMax] == $top} { set mouth_top [$box getDY] }
+        if {[$box yMin] == $bottom} { set mouth_bottom [$box getDY] }
+    }
     set area 0.0
+    set north {}
+    set south {}
     foreach inst [dict values $members] {
         if {[[$inst getMaster] isBlock]} continue
         $group addInst $inst
         set box [$inst getBBox]
         set area [expr {$area + [$box getDX] * [$box getDY]}]
-        set y [expr {min(max([$box yMin], $bottom), $top - [$box getDY])}]
+        set level {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL"} continue
@@ -118,11 +137,31 @@ for {set pair 0} {$pair < 4} {incr pair} {
             foreach other [$net getITerms] {
                 if {[$other getInst] eq $even || [$other getInst] eq $odd} {
                     lassign [$other getAvgXY] found pin_x pin_y
-                    if {$found} { set y [expr {min(max($pin_y, $bottom), $top - [$box getDY])}] }
+                    if {$found} { set level $pin_y }
                 }
             }
         }
-        $inst setLocation [expr {$middle - [$box getDX] / 2}] $y
+        if {$level ne {}} {
+            $inst setLocation [expr {$middle - [$box getDX] / 2}] [expr {min(max($level, $bottom), $top - [$box getDY])}]
+        } elseif {$::env(RETX_CHANNEL_DENSITY) == 0} {
+            $inst setLocation [expr {$middle - [$box getDX] / 2}] [expr {min(max([$box yMin], $bottom), $top - [$box getDY])}]
+        } elseif {[$box yMin] + [$box yMax] >= $top + $bottom} {
+            lappend north [list $inst [expr {[$box yMin] - $top}]]
+        } else {
+            lappend south [list $inst [expr {$bottom - [$box yMax]}]]
+        }
+    }
+    foreach {side ends} [list $north [list [expr {$top - $mouth_top}] -1] $south [list [expr {$bottom + $mouth_bottom}] 1]] {
+        lassign $ends start direction
+        set stacked 0.0
+        foreach entry [lsort -real -index 1 $side] {
+            set inst [lindex $entry 0]
+            set box [$inst getBBox]
+            set depth [expr {int($stacked / ($::env(RETX_CHANNEL_DENSITY) * $width))}]
+            set y [expr {$direction < 0 ? $start - $depth - [$box getDY] : $start + $depth}]
+            $inst setLocation [expr {$middle - [$box getDX] / 2}] [expr {min(max($y, $bottom), $top - [$box getDY])}]
+            set stacked [expr {$stacked + [$box getDX] * [$box getDY]}]
+        }
     }
     set dbu [$block getDbUnitsPerMicron]
     utl::info FLW 927 [format "bank channel %d: banks %d and %d, %d cells by name and %d in front of them, %.1f um2 in %.1f um2" \

@@ -90,6 +90,13 @@ export SKIP_REPORT_METRICS = 1
 # channels, part-way through that repair (runs 027 and 028).
 export RETX_BANK_CHANNELS ?= 1
 export RETX_BANK_CHANNELS_TCL = $(FLOW_DIR)/bank_channels.tcl
+# A pair's cells without an SRAM pin go to the nearer end of its channel (RETX_CHANNEL_DENSITY = 0),
+# or are stacked from that end below its mouth at this density. At 0 the legalizer packed the top
+# 5 um of the outer channels to 54% and 61% (run 027), and 7,697 of the 8,195 violations left after
+# five router iterations lay in the 10 um squares there. At 0.25 (run 031) the second iteration's
+# hot spots lay on the stack instead (y 130 to 150 um), global-route wire grew 1.5% and setup was worse
+# after placement, the tree and global routing, so 0 stays the default.
+export RETX_CHANNEL_DENSITY ?= 0
 ifeq ($(RETX_BANK_CHANNELS),1)
 export PRE_DETAIL_PLACE_TCL = $(RETX_BANK_CHANNELS_TCL)
 endif

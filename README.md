@@ -134,6 +134,11 @@ Open, in order:
    and the repair after global routing) was routed with iterations 0 to 4: 102,205, 34,182,
    31,081, 10,105 and 8,195 violations after iterations 0 to 4 (1,878 shorts left), at 21 to
    38 min an iteration on 12 threads. `make signoff` still stops after iteration 0. No route has been run to convergence.
+   After iteration 4, 7,697 of run 027's 8,195 violations lay in the 10 um squares at the tops
+   of the four bank channels. Global placement leaves each pair's logic outside its channel, and
+   the flow sent every member without an SRAM pin to the nearer end of the channel, so the
+   legalizer packed the top 5 um of the outer channels to 54% and 61% of their area, against 5%
+   to 20% further down (`runs/027-routed.png` shows the spots).
 3. Clock tree. Since ee0614f no trunk buffer stands in a channel or over a row macro, sinks on
    both sides of the row are cut along its middle, and the fabric clock's gates get copies at
    their flops. Routed on run 023's placement (run 030) that tree reads 390.3 ps insertion and
