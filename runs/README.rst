@@ -241,3 +241,11 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - 0
      - 94,256 after iteration 0
      - core-clock insertion 390.3 ps and skew 94.9 ps at SS routed (run 023: 506.1 and 194.8)
+   * - `031 <031-channel-stacking.rst>`_ channel members stacked below the mouth at 25% (``RETX_CHANNEL_DENSITY=0.25``), run 023's netlist
+     - detailed route capped after iteration 1
+     - -99.1 placed; -377.6 after the tree; -474.9 on global-route parasitics before its repair
+     - -31,837 placed; -384,467 after the tree; -737,056 at global route
+     - +9.9 after the tree
+     - 0
+     - 100,474 after iteration 0, 33,211 after iteration 1 (run 027: 102,205 and 34,182), hot spots on the stacks
+     - global-route wire length 2,177,738 um (+1.5% on run 027)

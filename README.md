@@ -138,7 +138,12 @@ Open, in order:
    of the four bank channels. Global placement leaves each pair's logic outside its channel, and
    the flow sent every member without an SRAM pin to the nearer end of the channel, so the
    legalizer packed the top 5 um of the outer channels to 54% and 61% of their area, against 5%
-   to 20% further down (`runs/027-routed.png` shows the spots).
+   to 20% further down (`runs/027-routed.png` shows the spots). Run 031 stacked those members
+   below the mouth at 25% of the channel's area (`RETX_CHANNEL_DENSITY=0.25`): the tops cleared
+   to 6% and 7%, but after iteration 1 (33,211 violations against 34,182) the hot spots lay on
+   the stacks, and global-route wire grew 1.5% with worse setup at every stage before routing.
+   The congestion follows the pair logic, so the default stays 0 (run 027's placement); the
+   wiring between that logic and the SRAM pins along the channel is the next thing to address.
 3. Clock tree. Since ee0614f no trunk buffer stands in a channel or over a row macro, sinks on
    both sides of the row are cut along its middle, and the fabric clock's gates get copies at
    their flops. Routed on run 023's placement (run 030) that tree reads 390.3 ps insertion and
