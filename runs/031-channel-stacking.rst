@@ -60,4 +60,6 @@ the channel's facing edges and out of the channel, not at the mouth alone. ``RET
 stays in the flow with default 0, which gives run 027's locations (checked by a checksum of every
 instance location after the step, equal for the old and new script at 0).
 
-The repaired global route of the copy had not finished at the time of this record.
+The copy's repair after global routing was stopped unfinished: at its iteration 1,960 it read
+-203.5 ps (TNS -471,548 ps), where run 027's repair read -189.6 ps at the same point and ended at
+-153.9 ps.
