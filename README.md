@@ -225,7 +225,8 @@ through placement on the trimmed platform (`make place`, which ends with setup r
 `FLOW_THREADS` (default 8) sets every thread count of the flow, since runs repeat exactly only
 at a fixed one. From a clean clone of 0bf4808 it took 61 minutes (3,649 s) alone on the machine, and
 115 minutes for 2aa65b0 beside a sign-off run, and 88 minutes (5,263 s) for e4b124d beside a
-detailed route, inside the 180-minute bound but not the 20
+detailed route, and 120 minutes (7,178 s) for 5b040ed, mostly alone (its placement repair ran
+single-threaded for 48 minutes), inside the 180-minute bound but not the 20
 minutes aimed at. `make signoff` builds everything that is
 missing, from synthesis through the clock tree, routing (detailed routing capped at its first
 iteration, `DETAILED_ROUTE_END_ITERATION`), GDS and SPEF, then runs the full `signoff run` and,
