@@ -79,7 +79,7 @@ define checksum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: cts grt route finish views signoff-files route-picture FORCE
+.PHONY: cts grt route eco finish views signoff-files route-picture FORCE
 
 # A placed database or netlist from elsewhere is taken as it is; only a missing one is built.
 $(PLACED_ODB) $(basename $(PLACED_ODB)).sdc:
@@ -108,15 +108,34 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.md5
 	@grep -E "GRT-0096|Total +[0-9]" $(LOGS)/5_1_grt.log | tail -2
 
 # detailed route under time -v for its peak memory, then filler cells
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
 
 $(STAMPS)/route.md5: $(RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS) FORCE
 	$(checksum)
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.md5
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.md5
 	/usr/bin/time -v -o $(LOGS)/5_2_route.time $(ORFS_ROUTE) do-5_2_route
 	@grep -E "Maximum resident|Elapsed" $(LOGS)/5_2_route.time
-	$(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ROUTE) do-5_3_fillcell
+
+# ECO round on the routed database (eco.tcl), or with RETX_ECO = 0 the route as it stands
+RETX_ECO ?= 1
+eco: $(RESULTS)/5_route.odb
+
+$(STAMPS)/eco.md5: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/scan_out_buffers.tcl flow/bank_channels.tcl \
+		$(FLOW_SCRIPTS) FORCE
+	$(checksum)
+
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.md5
+	rm -f $@ $(RESULTS)/5_route.sdc
+ifeq ($(RETX_ECO),0)
+	$(ORFS_ROUTE) do-5_route do-5_route.sdc
+else
+	/usr/bin/time -v -o $(LOGS)/5_4_eco.time $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@grep -E "FLW eco|FLW-1101" $(LOGS)/5_4_eco.log
+	@grep -E "Maximum resident|Elapsed" $(LOGS)/5_4_eco.time
+	@test -s $@ && test -s $(RESULTS)/5_route.sdc
+endif
 
 # final database, netlist, SPEF and GDS
 finish: $(RESULTS)/6_final.gds

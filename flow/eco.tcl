@@ -1,0 +1,159 @@
+# ECO on the routed database: the last slew, capacitance and hold misses, and any scan output
+# without a port buffer, mended on extracted parasitics, then routed again where they changed.
+# Run by ORFS's run target in the results folder of the routed stage (flow.mk, target eco):
+# it reads 5_3_fillcell.odb and writes 5_route.odb and 5_route.sdc in place of ORFS's copy step.
+#
+# One round, in the order of 'signoff help closing' (ECOs): fillers out, extraction, incremental
+# global routing opened, the edits, legalization of new and resized cells only, the wires of every
+# net whose pins changed or moved destroyed, incremental global routing closed, detailed routing,
+# fillers back, supply pins connected.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc eco_report {when} {
+    puts "FLW eco $when: setup [format %.1f [sta::worst_slack -max]] ps,\
+        TNS [format %.1f [sta::total_negative_slack -max]] ps,\
+        hold [format %.1f [sta::worst_slack -min]] ps,\
+        [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints,\
+        [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+
+# instance name -> master and location, and net name -> pin count, to find what the edits touched
+proc eco_snapshot {block} {
+    set insts [dict create]
+    foreach inst [$block getInsts] {
+        dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets [dict create]
+    foreach net [$block getNets] {
+        dict set nets [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    }
+    return [list $insts $nets]
+}
+
+# Fillers out first: new cells need their sites. They go back after detailed routing.
+remove_fillers
+
+# Extraction of the route as it stands, at both corners, as final_timing.tcl reads it
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
+write_spef $spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
+
+# Port budgets against the routed tree, as sign-off counts them
+set ::clock_tree_built 1
+source $::env(RETX_FLOW_SDC)
+eco_report before
+
+lassign [eco_snapshot $block] before_insts before_nets
+global_route -start_incremental
+
+# Scan outputs: a port buffer on any scan_out still on a flop's output net
+source $::env(RETX_SCAN_OUT_BUFFERS_TCL)
+
+# Slew, capacitance and fanout; then setup (RETX_ECO_SETUP = 1) and hold. Pin swapping and
+# buffer removal are left out, since they change a net's pins without a new or resized cell,
+# which the wire clean-up below would miss.
+repair_design -verbose
+eco_report "after repair_design"
+if {$::env(RETX_ECO_SETUP)} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+        -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
+    eco_report "after setup repair"
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
+    -skip_pin_swap -skip_buffer_removal -verbose
+eco_report "after hold repair"
+
+# New and resized cells are legalized; every other cell is held where it is.
+if {$::env(RETX_BANK_CHANNELS)} {
+    source $::env(RETX_BANK_CHANNELS_TCL)
+}
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_insts $name]} continue
+    if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} continue
+    set status [$inst getPlacementStatus]
+    if {$status in {LOCKED FIRM COVER}} continue
+    lappend held $inst $status
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach {inst status} $held {
+    $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# Wires of nets on a new, resized or moved cell, or whose pin count changed, are destroyed; global
+# routing reroutes the nets that the edits touched, and detailed routing every net without a wire.
+set touched [dict create]
+set new_cells 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before_insts $name]} {
+        incr new_cells
+    } elseif {[dict get $before_insts $name] ne $now} {
+        incr changed_cells
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {![dict exists $before_nets $name] || [dict get $before_nets $name] != $pins} {
+        dict set touched $name $net
+    }
+}
+set destroyed 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+utl::info FLW 1101 "eco: $new_cells new and $changed_cells resized or moved cells,\
+    [dict size $touched] nets touched, $destroyed wires destroyed"
+global_connect
+global_route -end_incremental
+
+# Detailed routing of the touched nets, with the stage's own settings, RETX_ECO_ROUTE_ITERATIONS
+# iterations at most
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -droute_end_iter $::env(RETX_ECO_ROUTE_ITERATIONS) -verbose 1]
+foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
+    OR_SEED -or_seed OR_K -or_k} {
+    if {[env_var_exists_and_non_empty $var]} {
+        lappend route_args $flag $::env($var)
+    }
+}
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+    utl::error FLW 1102 "eco: nets left without a route"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Timing on global-route estimates for the rerouted nets; the final report extracts the whole route.
+eco_report "after routing (extraction of the round's start for unchanged nets)"
+report_design_area
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
