@@ -3,10 +3,14 @@
 # Run by ORFS's run target in the results folder of the routed stage (flow.mk, target eco):
 # it reads 5_3_fillcell.odb and writes 5_route.odb and 5_route.sdc in place of ORFS's copy step.
 #
-# One round, in the order of 'signoff help closing' (ECOs): fillers out, extraction, incremental
-# global routing opened, the edits, legalization of new and resized cells only, the wires of every
-# net whose pins changed or moved destroyed, incremental global routing closed, detailed routing,
-# fillers back, supply pins connected.
+# One round: fillers out, extraction, incremental global routing opened, the edits, legalization
+# of new and resized cells only, incremental global routing closed (new guides for the touched
+# nets), every wire destroyed, detailed routing from the guides, fillers back, supply pins
+# connected. The detailed router, started in a new session, does not carry on a route: with only
+# the touched nets' wires destroyed (run 032), its first iteration routed every net again over the
+# wires kept and counted 3,328,430 violations at 30% of the die, against 26,226 at that point of
+# run 027's route from global routing. So every wire goes, the guides stay, and the round costs a
+# detailed route.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -90,8 +94,8 @@ foreach {inst status} $held {
 }
 check_placement -verbose
 
-# Wires of nets on a new, resized or moved cell, or whose pin count changed, are destroyed; global
-# routing reroutes the nets that the edits touched, and detailed routing every net without a wire.
+# Nets on a new, resized or moved cell, or whose pin count changed, are counted; global routing
+# reroutes the nets that the edits touched.
 set touched [dict create]
 set new_cells 0
 set changed_cells 0
@@ -120,21 +124,24 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
+utl::info FLW 1101 "eco: $new_cells new and $changed_cells resized or moved cells,\
+    [dict size $touched] nets touched"
+global_connect
+global_route -end_incremental
+
+# every wire destroyed (see the head of this file); the guides stay
 set destroyed 0
-dict for {name net} $touched {
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
         incr destroyed
     }
 }
-utl::info FLW 1101 "eco: $new_cells new and $changed_cells resized or moved cells,\
-    [dict size $touched] nets touched, $destroyed wires destroyed"
-global_connect
-global_route -end_incremental
+utl::info FLW 1103 "eco: $destroyed wires destroyed"
 
-# Detailed routing of the touched nets, with the stage's own settings, RETX_ECO_ROUTE_ITERATIONS
-# iterations at most
+# Detailed routing with the stage's own settings, iterations 0 to RETX_ECO_ROUTE_ITERATIONS
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -droute_end_iter $::env(RETX_ECO_ROUTE_ITERATIONS) -verbose 1]
 foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer
@@ -152,8 +159,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# Timing on global-route estimates for the rerouted nets; the final report extracts the whole route.
-eco_report "after routing (extraction of the round's start for unchanged nets)"
+# The final report extracts the new route.
 report_design_area
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

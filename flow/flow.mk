@@ -132,7 +132,7 @@ ifeq ($(RETX_ECO),0)
 	$(ORFS_ROUTE) do-5_route do-5_route.sdc
 else
 	/usr/bin/time -v -o $(LOGS)/5_4_eco.time $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	@grep -E "FLW eco|FLW-1101" $(LOGS)/5_4_eco.log
+	@grep -E "FLW eco|FLW-110[13]" $(LOGS)/5_4_eco.log
 	@grep -E "Maximum resident|Elapsed" $(LOGS)/5_4_eco.time
 	@test -s $@ && test -s $(RESULTS)/5_route.sdc
 endif
