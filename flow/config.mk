@@ -155,10 +155,11 @@ export SKIP_INCREMENTAL_REPAIR = $(if $(filter 1,$(RETX_GRT_REPAIR)),0,1)
 # all; DETAILED_ROUTE_END_ITERATION on the command line lets it run longer.
 export DETAILED_ROUTE_END_ITERATION ?= 0
 
-# ECO round on the routed database (eco.tcl, make target eco; RETX_ECO = 0 in make skips it):
+# ECO round on the routed database (eco.tcl, make target eco; off unless RETX_ECO = 1 in make,
+# see flow.mk):
 # slew, capacitance and hold on extracted parasitics, port buffers on the scan outputs, setup as
-# well with RETX_ECO_SETUP = 1, then detailed routing of the touched nets, iterations 0 to
-# RETX_ECO_ROUTE_ITERATIONS.
+# well with RETX_ECO_SETUP = 1, then every wire detailed-routed again from the guides, iterations 0
+# to RETX_ECO_ROUTE_ITERATIONS.
 export RETX_ECO_SETUP ?= 0
 export RETX_ECO_ROUTE_ITERATIONS ?= 4
 

@@ -118,8 +118,11 @@ $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.md5
 	@grep -E "Maximum resident|Elapsed" $(LOGS)/5_2_route.time
 	$(ORFS_ROUTE) do-5_3_fillcell
 
-# ECO round on the routed database (eco.tcl), or with RETX_ECO = 0 the route as it stands
-RETX_ECO ?= 1
+# ECO round on the routed database (eco.tcl) with RETX_ECO = 1, or by default the route as it
+# stands. The round is off because its first full run (032) made setup worse: its slew repair,
+# timing new nets on wire-load models, put 146 HB1xp67 delay cells in as wire repeaters, one of
+# which drove 49 fF at 967 ps of slew on the worst path (-660.5 ps against run 027's -257.2 ps).
+RETX_ECO ?= 0
 eco: $(RESULTS)/5_route.odb
 
 $(STAMPS)/eco.md5: $(RESULTS)/5_3_fillcell.odb flow/eco.tcl flow/scan_out_buffers.tcl flow/bank_channels.tcl \

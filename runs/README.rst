@@ -249,3 +249,19 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - 0
      - 100,474 after iteration 0, 33,211 after iteration 1 (run 027: 102,205 and 34,182), hot spots on the stacks
      - global-route wire length 2,177,738 um (+1.5% on run 027)
+   * - `032 <032-eco-round.rst>`_ ECO round (``flow/eco.tcl``, d653f2c) on run 027's route: extraction, scan-out port buffers, slew and hold repair, every wire routed again from the guides
+     - detailed route, iterations 0 to 4; fill and final report
+     - -257.2 at the round's start (run 027's route extracted); -660.5 routed and extracted (flow report), behind an HB1xp67 wire repeater of the slew repair
+     - -493,351 at the start; -1,457,616 routed (flow report)
+     - -4.2 at the start; +10.0 after the round's hold repair; +1.6 routed (flow report)
+     - 0
+     - 105,032 after iteration 0, 8,244 after iteration 4 (run 027: 8,195); a first attempt that kept the untouched nets' wires counted 3,328,430 at 30% of iteration 0 and was stopped
+     - 866 new cells (7 scan-out port buffers, 196 slew buffers, 663 hold buffers); 146 HB1xp67 wire repeaters; 3 h 38 min at 12 threads, 36.1 GB
+   * - `033 <033-eco-setup-repair.rst>`_ the ECO round with setup repair (``RETX_ECO_SETUP=1``, 8b20f67) on run 027's route
+     - stopped in the round's setup repair
+     - -257.2 at the start; -139.6 after 1,050 repair iterations, on wire-load models for the changed nets (an upper bound)
+     - -490,582 after the slew repair; -338,358 at iteration 1,050
+     - not reached
+     - not routed
+     - not run
+     - 676 cells resized and 62 buffers at iteration 1,050

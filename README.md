@@ -27,7 +27,10 @@ the size. Runs 024 to 031 changed the flow after it and were taken to global or 
 routing from run 023's netlist. Run 027, the flow's defaults since e4b124d, was routed with five
 router iterations, and the timing, clock, electrical, routing, DRC and LVS checks of `signoff` read
 it (`signoff run --only`, no sign-off run): setup -257.21 ps at SS, hold -3.57 ps at FF, 8,195
-router markers, 214 DRC markers, 83 shorts, and the `clocks` check passes.
+router markers, 214 DRC markers, 83 shorts, and the `clocks` check passes. Run 032 ran the new
+ECO round (`flow/eco.tcl`) on run 027's route: its hold repair held (+1.6 ps routed, flow
+report), but its slew repair put delay cells in as wire repeaters and setup fell to -660.5 ps,
+so the round is off by default (item 1).
 
 ## RTL freeze
 
@@ -48,7 +51,7 @@ outline.
 ## Status
 
 Figures come from the runs in `runs/` (table in `runs/README.rst`). The full sign-off figures
-are those of run 023, recorded in `runs/signoff.csv`. Runs 024 to 031 are trials of later
+are those of run 023, recorded in `runs/signoff.csv`. Runs 024 to 033 are trials of later
 commits from run 023's netlist, read by the flow's reports, a global-route probe and the own
 `clock_tree` check; run 027's routed database was also read by six checks of `signoff`
 (`signoff run --only`, `runs/027-channels-trunk-grt-repair.rst`), which is not a sign-off run.
@@ -125,6 +128,17 @@ Open, in order:
    `slack` check, against -665.65 ps and -82.2 ps for run 023. Its worst path has two
    wire-buffer stages of 120 and 130 ps and 62 ps of clock skew against it
    (`runs/027-worst-path.txt`).
+   The ECO round of `flow/eco.tcl` (`make eco`, `RETX_ECO=1`) extracts a routed database, adds
+   port buffers on the scan outputs, repairs slew and hold (setup too with `RETX_ECO_SETUP=1`),
+   legalizes only the new cells and routes every net again from the guides, since the router in
+   a new session does not carry a route on (run 032's first attempt). On run 027's route (run
+   032) it read -257.2 ps and hold -4.2 ps at its start, and after the route -660.5 ps and hold
+   +1.6 ps (flow report): its slew repair timed the nets it built on wire-load models (OpenROAD's
+   EST-0027), which give a new net no wire, and put 146 HB1xp67 delay cells in as wire repeaters,
+   one of which drives 49 fF at 967 ps of slew on the worst path. The round is off by default
+   until that repair keeps the delay cells out and times new nets on global-route estimates. Its
+   setup repair, tried on the same start (run 033, stopped before routing), reached -139.6 ps on
+   those wire-load models, an upper bound only.
 2. Routing. `make signoff` caps detailed routing at its first iteration. Run 023 left 94,524
    violations by the router's count (run 019: 92,695), and the sign-off run counted 3,102
    shorts; run 030, the trunk of ee0614f on the same placement, left 94,256. Run 015's two
@@ -151,7 +165,10 @@ Open, in order:
    350 and 80 ps; at global route it read 377.1 ps (run 026). With the bank channels, the
    global-route probe reads a latency of 264.5 to 357.1 ps, and routed (run 027) the own check
    reads 365.5 ps insertion and 69.0 ps skew at SS: skew within the 80 ps, insertion 15.5 ps
-   over the 350 ps.
+   over the 350 ps. On the latest sink's branch the slowest stages are the level-3 and level-2 trunk
+   buffers with the wires into them (68.7 and 54.5 ps at SS). A probe on run 027's extracted route that put BUFx24 in place
+   of BUFx16f on the three trunk buffers of that branch raised the latest latency to 373.4 ps,
+   since their larger inputs load the stage above: sizing alone does not close it.
 4. Clock-gate enables and hold buffers. The worst endpoints are gate-copy enables, because a
    gate's clock pin stands one leaf stage ahead of the flops. Placement budgets that stage as
    ideal latency on the flops (`flow/leaf_budget.tcl`). Hold buffers on flop outputs that feed
@@ -225,17 +242,21 @@ through placement on the trimmed platform (`make place`, which ends with setup r
 `FLOW_THREADS` (default 8) sets every thread count of the flow, since runs repeat exactly only
 at a fixed one. From a clean clone of 0bf4808 it took 61 minutes (3,649 s) alone on the machine, and
 115 minutes for 2aa65b0 beside a sign-off run, and 88 minutes (5,263 s) for e4b124d beside a
-detailed route, and 120 minutes (7,178 s) for 5b040ed, mostly alone (its placement repair ran
-single-threaded for 48 minutes), inside the 180-minute bound but not the 20
+detailed route, 120 minutes (7,178 s) for 5b040ed, mostly alone (its placement repair ran
+single-threaded for 48 minutes), and 121 minutes (7,230 s) for d653f2c beside an ECO round's
+detailed route at 12 threads, inside the 180-minute bound but not the 20
 minutes aimed at. `make signoff` builds everything that is
 missing, from synthesis through the clock tree, routing (detailed routing capped at its first
-iteration, `DETAILED_ROUTE_END_ITERATION`), GDS and SPEF, then runs the full `signoff run` and,
+iteration, `DETAILED_ROUTE_END_ITERATION`), the ECO round on the routed database if `RETX_ECO=1` (`make eco`,
+`flow/eco.tcl`, off by default since run 032, item 1), GDS and SPEF, then runs the full `signoff run` and,
 beside it, the project's own checks (`doc/signoff.rst`, `make own-checks`), and fails if any of
 them fails. Run 023 took 5 h 51 min from an empty build folder to the verdict in one invocation at 12 flow threads and 12 sign-off jobs, sharing the machine with a CI run and other flow runs.
 Since e4b124d the global-route stage also repairs (`RETX_GRT_REPAIR=1`), which took it from
-44 min (run 023) to 1 h 54 min (run 027), so the same invocation now needs about 7 hours; each
+44 min (run 023) to 1 h 54 min (run 027), so the same invocation needed about 7 hours. With `RETX_ECO=1` the ECO round adds a second detailed
+route with iterations 0 to 4 (`RETX_ECO_ROUTE_ITERATIONS`), which took run 032's round 3 h 38 min at 12 threads, 3 h 4 min of it the route,
+so synthesis to a verdict no longer fits in one working session; each
 stage keeps its result, and a later invocation starts from the first stage whose inputs changed. `make pto-order`
 runs the PTO order case of item 5, which fails on the frozen RTL. Other targets: `make bench`, `make function`, `make own-checks`, `make model` (Murphi
 models, outside CI), `make synth`, `make floorplan`, `make place`, `make place-report`, `make cts`,
-`make grt`, `make route`, `make finish`, `make views`, `make drop`, `make bumps`, `make picture`,
+`make grt`, `make route`, `make eco`, `make finish`, `make views`, `make drop`, `make bumps`, `make picture`,
 `make route-picture`.
