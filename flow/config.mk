@@ -158,10 +158,12 @@ export DETAILED_ROUTE_END_ITERATION ?= 0
 # ECO round on the routed database (eco.tcl, make target eco; off unless RETX_ECO = 1 in make,
 # see flow.mk):
 # slew, capacitance and hold on extracted parasitics, port buffers on the scan outputs, setup as
-# well with RETX_ECO_SETUP = 1, then every wire detailed-routed again from the guides, iterations 0
-# to RETX_ECO_ROUTE_ITERATIONS.
-export RETX_ECO_SETUP ?= 0
-export RETX_ECO_ROUTE_ITERATIONS ?= 4
+# well with RETX_ECO_SETUP = 1 (by resizing and threshold swaps only, see eco.tcl), then every
+# wire detailed-routed again from the guides, iterations 0 to RETX_ECO_ROUTE_ITERATIONS. Run 032's
+# iteration 4 took 46 minutes at 12 threads for 10,166 -> 8,244 router markers, so the round
+# stops after iteration 3.
+export RETX_ECO_SETUP ?= 1
+export RETX_ECO_ROUTE_ITERATIONS ?= 3
 
 # finish
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

@@ -63,13 +63,25 @@ source $::env(RETX_SCAN_OUT_BUFFERS_TCL)
 # Slew, capacitance and fanout; then setup (RETX_ECO_SETUP = 1) and hold. Pin swapping and
 # buffer removal are left out, since they change a net's pins without a new or resized cell,
 # which the wire clean-up below would miss.
+#
+# A net that an edit creates has no extracted parasitics, and the resizer times it on wire-load
+# models (EST-0027), that is with almost no wire. Run 032 showed the cost: repair_design chose
+# the weakest buffer, HB1xp67, for 146 wire repeaters, which after routing drove up to 49.4 fF at
+# 967 ps of slew, and setup fell from -257.2 to -660.5 ps. Mixing the extraction with global-route
+# estimates for the new nets is refused by the estimator (EST-0104, inconsistent parasitics
+# state). So the HB delay cells are barred from slew repair, and setup repair only resizes and
+# swaps threshold voltage: a resized cell keeps its nets and their extracted wiring, so its
+# figures stand; it inserts no buffer.
+set delay_cells [get_lib_cells HB*]
+set_dont_use $delay_cells
 repair_design -verbose
 eco_report "after repair_design"
 if {$::env(RETX_ECO_SETUP)} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-        -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
+        -skip_buffering -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
     eco_report "after setup repair"
 }
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
     -skip_pin_swap -skip_buffer_removal -verbose
 eco_report "after hold repair"
@@ -128,6 +140,8 @@ utl::info FLW 1101 "eco: $new_cells new and $changed_cells resized or moved cell
     [dict size $touched] nets touched"
 global_connect
 global_route -end_incremental
+# the edited, legalized database before its wires go, kept as this stage's checkpoint
+write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 
 # every wire destroyed (see the head of this file); the guides stay
 set destroyed 0
