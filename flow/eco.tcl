@@ -70,11 +70,16 @@ source $::env(RETX_SCAN_OUT_BUFFERS_TCL)
 # 967 ps of slew, and setup fell from -257.2 to -660.5 ps. Mixing the extraction with global-route
 # estimates for the new nets is refused by the estimator (EST-0104, inconsistent parasitics
 # state). So the HB delay cells are barred from slew repair, and setup repair only resizes and
-# swaps threshold voltage: a resized cell keeps its nets and their extracted wiring, so its
-# figures stand; it inserts no buffer.
+# swaps threshold voltage: a resized cell keeps its nets and their extracted wiring; it inserts
+# no buffer. The slew repair sizes a repeater on its own Steiner estimate of the wire, which the
+# route exceeds: in run 034 a BUFx2 repeater that it chose drove 38.8 fF at 373 ps of slew on the
+# worst path (-274.7 ps routed). The two weakest buffers are barred from that repair as well.
 set delay_cells [get_lib_cells HB*]
+set weak_buffers [get_lib_cells {BUFx2_* BUFx3_*}]
 set_dont_use $delay_cells
+set_dont_use $weak_buffers
 repair_design -verbose
+unset_dont_use $weak_buffers
 eco_report "after repair_design"
 if {$::env(RETX_ECO_SETUP)} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \

@@ -37,8 +37,10 @@ first detailed route and this run together had left 1.5 GB of the machine's 47 G
 reached hold repair or routing.
 
 These slacks are not routed figures. OpenROAD warned that it had no estimated parasitics
-(EST-0027) and used wire-load models for every net that a move changed, where the other nets keep
-their extracted parasitics, so a resized driver's net is timed without its wire. The gain is an
-upper bound of what the repair finds on this route; only a route and extraction of its result,
-which this run did not reach, can say what stands. ``RETX_ECO_SETUP`` stays 0 by default, because
+(EST-0027) and uses wire-load models, that is almost no wire, for a net that has no parasitics,
+such as each net that a new buffer drives; the other nets keep their extracted parasitics.
+Whether a resized cell's nets kept theirs was not checked in this run. The gain is therefore taken
+as an upper bound of what the repair finds on this route; only a route and extraction of its
+result, which this run did not reach, can say what stands (run 034 routed such a repair, without
+buffering). ``RETX_ECO_SETUP`` stays 0 by default, because
 the round's time is set by the detailed route that follows it (run 032).
