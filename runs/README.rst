@@ -265,3 +265,11 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - not routed
      - not run
      - 676 cells resized and 62 buffers at iteration 1,050
+   * - `034 <034-eco-sizing.rst>`_ ECO round of 9b63478 on run 027's route: HB cells barred from the slew repair, setup repair by resizing and threshold swaps only, router iterations 0 to 3
+     - detailed route, iterations 0 to 3; fill, final report and GDS; ``signoff run --only slack,electrical,lvs``
+     - -257.2 at the start; -157.4 after the setup repair (session figure); -274.75 at SS and -20.68 at TT routed (``slack``), behind a BUFx2 wire repeater of the slew repair
+     - -493,351 at the start; -113,915 after the setup repair; -198,200 routed at SS (4,944 endpoints)
+     - -4.2 at the start; +10.0 after the hold repair; met routed at every corner (+6.86, ``slack``)
+     - 0
+     - 106,288 after iteration 0, 10,717 after iteration 3 (run 032: 10,166); ``lvs`` 179 shorts; ``electrical`` 174 slew pins at SS
+     - 891 new cells (7 port buffers, 196 slew buffers, 688 hold buffers), 4,777 cells resized (3,351 threshold swaps); 2 h 38 min at 12 threads, 36.8 GB

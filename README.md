@@ -29,8 +29,13 @@ router iterations, and the timing, clock, electrical, routing, DRC and LVS check
 it (`signoff run --only`, no sign-off run): setup -257.21 ps at SS, hold -3.57 ps at FF, 8,195
 router markers, 214 DRC markers, 83 shorts, and the `clocks` check passes. Run 032 ran the new
 ECO round (`flow/eco.tcl`) on run 027's route: its hold repair held (+1.6 ps routed, flow
-report), but its slew repair put delay cells in as wire repeaters and setup fell to -660.5 ps,
-so the round is off by default (item 1).
+report), but its slew repair put delay cells in as wire repeaters and setup fell to -660.5 ps.
+Run 034 ran the round of 9b63478 (no delay cells in the slew repair, setup repair by resizing
+and threshold swaps) on the same route: `signoff`'s `slack` check then reads hold met at every
+corner, setup -274.75 ps at SS with TNS -198.2 ns (run 027: -257.21 ps, -493.4 ns) and -20.68 ps
+at TT, `electrical` 174 slew pins at SS (run 027: 900) and `lvs` 179 shorts (run 027: 83). The
+worst path ends on a weak wire repeater of the round's slew repair, which f6accce bars (not yet
+routed), and the round stays off by default (item 1).
 
 ## RTL freeze
 
@@ -51,10 +56,11 @@ outline.
 ## Status
 
 Figures come from the runs in `runs/` (table in `runs/README.rst`). The full sign-off figures
-are those of run 023, recorded in `runs/signoff.csv`. Runs 024 to 033 are trials of later
+are those of run 023, recorded in `runs/signoff.csv`. Runs 024 to 034 are trials of later
 commits from run 023's netlist, read by the flow's reports, a global-route probe and the own
 `clock_tree` check; run 027's routed database was also read by six checks of `signoff`
-(`signoff run --only`, `runs/027-channels-trunk-grt-repair.rst`), which is not a sign-off run.
+(`signoff run --only`, `runs/027-channels-trunk-grt-repair.rst`) and run 034's by three
+(`runs/034-eco-sizing.rst`), which is not a sign-off run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -65,19 +71,19 @@ commits from run 023's netlist, read by the flow's reports, a global-route probe
 | Setup at SS with OCV, placed | WNS no worse than -55 ps | -62.6 ps with the leaf stage budgeted at 100 ps (TNS -598.1 ps); -51.6 ps (TNS -8,400 ps) from the same netlist with the bank channels, the default since e4b124d; run 019, with a 0.2% larger die, reached -22.8 ps | 023; 027 |
 | Setup at SS after the tree, flow | 0 ps | -282.6 ps after hold repair, with no setup repair after the tree; -237.8 ps with the trunk of ee0614f on the same placement; -336.7 ps with that trunk and the bank channels | 023; 026; 027 |
 | Setup at SS on global-route parasitics | 0 ps | -173.4 ps (TNS -340,050 ps, 6,725 endpoints) after the repair after global routing, with the bank channels and the trunk of ee0614f; -291.1 ps (TNS -842,972 ps) with the same repair and trunk but no channels; -559.7 ps with that trunk and no repair, against -564.6 ps for run 023's tree | 027; 028; 026 |
-| Setup, routed and extracted | 0 ps at SS, TT and FF | -665.65 ps at SS (13,896 of 51,528 endpoints), -375.7 ps at TT, -207.2 ps at FF; with the bank channels and the repair after global routing, -257.21 ps at SS (7,227 of 51,358 endpoints, TNS -493.4 ns), -3.78 ps at TT (1 endpoint), met at FF | 023, sign-off `slack`; 027, `signoff --only slack` |
-| Hold, routed and extracted | 0 ps | -42.9 ps at SS (59 endpoints), -64.0 ps at TT (239), -82.2 ps at FF (483); run 027: met at SS and TT, -3.57 ps at FF (28 endpoints, from the `rec_valid` input) | 023, sign-off `slack`; 027, `signoff --only slack` |
+| Setup, routed and extracted | 0 ps at SS, TT and FF | -665.65 ps at SS (13,896 of 51,528 endpoints), -375.7 ps at TT, -207.2 ps at FF; with the bank channels and the repair after global routing, -257.21 ps at SS (7,227 of 51,358 endpoints, TNS -493.4 ns), -3.78 ps at TT (1 endpoint), met at FF; after the ECO round on that route, -274.75 ps at SS (4,944 endpoints, TNS -198.2 ns), -20.68 ps at TT (4 endpoints), met at FF | 023, sign-off `slack`; 027 and 034 (9b63478), `signoff --only slack` |
+| Hold, routed and extracted | 0 ps | -42.9 ps at SS (59 endpoints), -64.0 ps at TT (239), -82.2 ps at FF (483); run 027: met at SS and TT, -3.57 ps at FF (28 endpoints, from the `rec_valid` input); run 034: met at every corner and mode (worst +6.86 ps) | 023, sign-off `slack`; 027 and 034, `signoff --only slack` |
 | Global-route overflow | 0 | 0 | 023 |
-| Detailed routing | no violation | 94,524 violations after the first iteration, where the run is capped; 94,256 with the trunk of ee0614f; with the bank channels and the repair after global routing, 8,195 after iterations 0 to 4 (1,878 shorts; the `routing` check: 4 of 44 items pass, 1,663 shorts), 7,697 of them at the tops of the bank channels | 023; 030; 027, router and `signoff --only routing` |
+| Detailed routing | no violation | 94,524 violations after the first iteration, where the run is capped; 94,256 with the trunk of ee0614f; with the bank channels and the repair after global routing, 8,195 after iterations 0 to 4 (1,878 shorts; the `routing` check: 4 of 44 items pass, 1,663 shorts), 7,697 of them at the tops of the bank channels; the ECO round's new route of that placement (run 034), 10,717 after iterations 0 to 3 (`routing` not run) | 023; 030; 027, router and `signoff --only routing`; 034, router |
 | DRC | no violation | 3 of 22 judged rules pass (M3.S.6 2,085, M4.AUX.3 1,299, M4.S.1 946, M4.S.2 370, M2.S.6 288 and others); run 027: 3 of 15 judged rules pass, 214 markers (M4.S.2 54, M3.S.6 46, M5.S.2 24 and smaller) | 023, sign-off `drc`; 027, `signoff --only drc` |
-| LVS | no short or open | 3,102 shorts, VDD to VSS among them; run 027: 83 shorts, VDD to VSS among them | 023, sign-off `lvs`; 027, `signoff --only lvs` |
-| Slew and capacitance | within the library limits | 4,641 pins over the slew limit at SS (worst 1.373 ns), 13 over capacitance; run 027: 900 pins over slew at SS (worst 0.664 ns), 318 at TT, 349 at FF, capacitance within limits; in both, seven `scan_out` ports with no port buffer (one is added after stitching since c59826a, not yet rebuilt) | 023, sign-off `electrical`; 027, `signoff --only electrical` |
-| Core-clock insertion, skew | 350 ps, 80 ps at SS | 365.5 ps and 69.0 ps routed with the trunk of ee0614f and the bank channels (TT 295.5 and 60.5, FF 259.5 and 56.9): skew passes, insertion is 15.5 ps over; 390.3 and 94.9 ps for that trunk without the channels on run 023's placement, 506.1 and 194.8 ps for run 023's tree | 027, 030, 023 (own `clock_tree`) |
+| LVS | no short or open | 3,102 shorts, VDD to VSS among them; run 027: 83 shorts, VDD to VSS among them; run 034: 179 shorts, VDD to VSS among them | 023, sign-off `lvs`; 027 and 034, `signoff --only lvs` |
+| Slew and capacitance | within the library limits | 4,641 pins over the slew limit at SS (worst 1.373 ns), 13 over capacitance; run 027: 900 pins over slew at SS (worst 0.664 ns), 318 at TT, 349 at FF, capacitance within limits; in both, seven `scan_out` ports with no port buffer (one is added after stitching since c59826a); run 034 (the ECO round on run 027's route): 174 pins over slew at SS (worst 0.577 ns), 90 at TT, 124 at FF, capacitance within limits, every scan output buffered | 023, sign-off `electrical`; 027 and 034, `signoff --only electrical` |
+| Core-clock insertion, skew | 350 ps, 80 ps at SS | 365.5 ps and 69.0 ps routed with the trunk of ee0614f and the bank channels (TT 295.5 and 60.5, FF 259.5 and 56.9): skew passes, insertion is 15.5 ps over; 360.6 and 66.5 ps after the ECO round's new route of the same tree (run 034), 10.6 ps over; 390.3 and 94.9 ps for that trunk without the channels on run 023's placement, 506.1 and 194.8 ps for run 023's tree | 027, 034, 030, 023 (own `clock_tree`) |
 | Port register clock skew | at most 55.55 ps | passes at every corner; one AHB register clock pin at 140.5 ps of slew at TT against 60 ps; routed with the tree of ee0614f that pin passes and one core-clock pin (`u_ack_buffer.arrive_conn[0]`) reads 99.3 ps; with the bank channels as well the whole check passes | 023, sign-off `clocks`; 030 and 027, `signoff --only clocks` |
 | Static IR drop per rail | at most 3% | passes, 2.17% on VDD and 1.78% on VSS with the bump feed points of the floorplan | 023, sign-off `ir` |
 | Power at the sign-off corner | figure only | 91.43 mW | 023, sign-off `power` |
 | Idle to full-load standard-cell power | at most 15% | 58.0% (14.80 mW idle, 25.52 mW full load) | 023 (own `power_ratio`); breakdown of run 015 in `runs/015-idle-power.rst` |
-| SLVT share | at most 28% | 8.8% of 185,693 cells | 023 (own `cell_mix`) |
+| SLVT share | at most 28% | 8.8% of 185,693 cells; 12.0% of 189,480 after run 034's threshold swaps | 023, 034 (own `cell_mix`) |
 | Flops behind clock gates | at least 90% | 95.3% of 23,115 flops | 023 (own `cell_mix`) |
 | No shape on V7, M8, V8, M9 | none | none | 023 (own `gds_layers`) |
 | Scan shift through every chain | all 17 | 17 chains, 23,115 flops | 023 (own `scan_shift`) |
@@ -91,7 +97,7 @@ commits from run 023's netlist, read by the flow's reports, a global-route probe
 | Line and branch coverage | at least 90% | 98.99% lines (2,059 of 2,080), 96.31% branches (836 of 868) | `make function` at d11c409 |
 | Mutants caught | at least 85% | 26 of 30 (86.7%, 16 of 20 control), four survivors explained under item 8 | `make function` at d11c409; same survivors in run 023 |
 | Protocol models | no error | both pass, seven broken variants fail | 218e69f |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: 20 passed; open `size`, `routing` (4 of 47 items; 78,038 router markers, 11,081 shorts), `drc`, `lvs`, `slack`, `clocks`, `electrical`, each with its pending row; on run 027's routed database `clocks` and `parasitics` pass and `slack`, `electrical`, `routing`, `drc` and `lvs` stay open (SIGNOFF PARTIAL runs) | 023 at d84e127 (2 h 24 min, 12 jobs); 027 with 4b1d0ff's configuration |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: 20 passed; open `size`, `routing` (4 of 47 items; 78,038 router markers, 11,081 shorts), `drc`, `lvs`, `slack`, `clocks`, `electrical`, each with its pending row; on run 027's routed database `clocks` and `parasitics` pass and `slack`, `electrical`, `routing`, `drc` and `lvs` stay open, and on run 034's `slack`, `electrical` and `lvs` stay open (SIGNOFF PARTIAL runs) | 023 at d84e127 (2 h 24 min, 12 jobs); 027 with 4b1d0ff's configuration; 034 with 9b63478's |
 
 The slice is one flat level, so the flat timing check across a hierarchy does not apply.
 
@@ -135,10 +141,21 @@ Open, in order:
    032) it read -257.2 ps and hold -4.2 ps at its start, and after the route -660.5 ps and hold
    +1.6 ps (flow report): its slew repair timed the nets it built on wire-load models (OpenROAD's
    EST-0027), which give a new net no wire, and put 146 HB1xp67 delay cells in as wire repeaters,
-   one of which drives 49 fF at 967 ps of slew on the worst path. The round is off by default
-   until that repair keeps the delay cells out and times new nets on global-route estimates. Its
-   setup repair, tried on the same start (run 033, stopped before routing), reached -139.6 ps on
-   those wire-load models, an upper bound only.
+   one of which drives 49 fF at 967 ps of slew on the worst path. Its setup repair, tried on the
+   same start (run 033, stopped before routing), reached -139.6 ps on those wire-load models.
+   Global-route estimates for the new nets beside the extraction of the others are refused by
+   OpenROAD's estimator (EST-0104, inconsistent parasitics state, in a probe before run 034).
+   Since 9b63478 the round bars the HB delay cells from its slew repair and repairs setup by
+   resizing and threshold swaps only (`RETX_ECO_SETUP=1`, the default within the round), then
+   routes with iterations 0 to 3. On run 027's route (run 034) the setup repair read -157.4 ps in
+   the session, and routed and extracted `signoff`'s `slack` check reads setup -274.75 ps at SS
+   (4,944 endpoints, TNS -198.2 ns, against -257.21 ps and -493.4 ns before the round), -20.68 ps
+   at TT, and hold met at every corner; `electrical` reads 174 slew pins at SS, against 900.
+   The new worst path ends on a BUFx2 wire repeater of the slew repair that drives 38.8 fF at
+   373 ps of slew: the repair sizes repeaters on its own Steiner estimate, which the route
+   exceeds, and 149 of its repeaters were BUFx2. Since f6accce it may not use BUFx2 or BUFx3;
+   on the same start it then takes BUFx4f and larger (probe, not routed). The round stays off by
+   default (`RETX_ECO ?= 0`) until a routed run of it gains on setup too.
 2. Routing. `make signoff` caps detailed routing at its first iteration. Run 023 left 94,524
    violations by the router's count (run 019: 92,695), and the sign-off run counted 3,102
    shorts; run 030, the trunk of ee0614f on the same placement, left 94,256. Run 015's two
@@ -243,17 +260,17 @@ through placement on the trimmed platform (`make place`, which ends with setup r
 at a fixed one. From a clean clone of 0bf4808 it took 61 minutes (3,649 s) alone on the machine, and
 115 minutes for 2aa65b0 beside a sign-off run, and 88 minutes (5,263 s) for e4b124d beside a
 detailed route, 120 minutes (7,178 s) for 5b040ed, mostly alone (its placement repair ran
-single-threaded for 48 minutes), and 121 minutes (7,230 s) for d653f2c beside an ECO round's
-detailed route at 12 threads, inside the 180-minute bound but not the 20
+single-threaded for 48 minutes), 121 minutes (7,230 s) for d653f2c beside an ECO round's
+detailed route at 12 threads, and 72 minutes (4,346 s) for 9b63478 beside the same round's repair, inside the 180-minute bound but not the 20
 minutes aimed at. `make signoff` builds everything that is
 missing, from synthesis through the clock tree, routing (detailed routing capped at its first
 iteration, `DETAILED_ROUTE_END_ITERATION`), the ECO round on the routed database if `RETX_ECO=1` (`make eco`,
-`flow/eco.tcl`, off by default since run 032, item 1), GDS and SPEF, then runs the full `signoff run` and,
+`flow/eco.tcl`, off by default, item 1), GDS and SPEF, then runs the full `signoff run` and,
 beside it, the project's own checks (`doc/signoff.rst`, `make own-checks`), and fails if any of
 them fails. Run 023 took 5 h 51 min from an empty build folder to the verdict in one invocation at 12 flow threads and 12 sign-off jobs, sharing the machine with a CI run and other flow runs.
 Since e4b124d the global-route stage also repairs (`RETX_GRT_REPAIR=1`), which took it from
 44 min (run 023) to 1 h 54 min (run 027), so the same invocation needed about 7 hours. With `RETX_ECO=1` the ECO round adds a second detailed
-route with iterations 0 to 4 (`RETX_ECO_ROUTE_ITERATIONS`), which took run 032's round 3 h 38 min at 12 threads, 3 h 4 min of it the route,
+route with iterations 0 to 3 (`RETX_ECO_ROUTE_ITERATIONS`), which took run 034's round 2 h 38 min at 12 threads, 1 h 27 min of it the route,
 so synthesis to a verdict no longer fits in one working session; each
 stage keeps its result, and a later invocation starts from the first stage whose inputs changed. `make pto-order`
 runs the PTO order case of item 5, which fails on the frozen RTL. Other targets: `make bench`, `make function`, `make own-checks`, `make model` (Murphi
