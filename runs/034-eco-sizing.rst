@@ -129,3 +129,16 @@ Own ``clock_tree`` check on the result: insertion 360.6 ps and skew 66.5 ps at S
 58.3, FF 255.8 and 54.9), against 365.5 and 69.0 ps for run 027: insertion 10.6 ps over the
 350 ps, skew within the 80 ps. The tree was not edited, so the change is the new route of its
 wires.
+
+A second round, probed
+----------------------
+
+The round of f6accce (BUFx2 and BUFx3 barred from the slew repair as well) was run on run 034's
+routed database up to its checkpoint, before any wire is destroyed, as a probe (one thread, 45
+minutes; not routed). Its extraction read setup -274.7 ps (TNS -198,190.1 ps, 4,941 endpoints),
+hold +6.9 ps and 213 pins over the slew limit, within 0.1 ps of ``signoff``'s ``slack`` check.
+The slew repair (65 nets, 43 buffers, one cell resized) brought setup to -212.1 ps and the slew
+misses to 94, with its new nets on wire-load models; the setup repair then resized 3,819 cells
+(493 upsized, 3,324 threshold swaps) for TNS -120,072.5 ps (3,731 endpoints) without moving the
+worst slack (-212.3 ps); hold repair put in 134 buffers (+10.0 ps). Legalization moved cells by
+208.4 um in all, 6.3 um at most. These are the session's figures, not routed ones.

@@ -154,8 +154,11 @@ Open, in order:
    The new worst path ends on a BUFx2 wire repeater of the slew repair that drives 38.8 fF at
    373 ps of slew: the repair sizes repeaters on its own Steiner estimate, which the route
    exceeds, and 149 of its repeaters were BUFx2. Since f6accce it may not use BUFx2 or BUFx3;
-   on the same start it then takes BUFx4f and larger (probe, not routed). The round stays off by
-   default (`RETX_ECO ?= 0`) until a routed run of it gains on setup too.
+   on the same start it then takes BUFx4f and larger (probe, not routed). A probe of a second
+   round with that code on run 034's route, stopped before routing, read -212.1 ps after its
+   slew repair, and its setup repair cut TNS to -120.1 ns without moving the worst slack
+   (session figures, `runs/034-eco-sizing.rst`). The round stays off by default
+   (`RETX_ECO ?= 0`) until a routed run of it gains on setup too.
 2. Routing. `make signoff` caps detailed routing at its first iteration. Run 023 left 94,524
    violations by the router's count (run 019: 92,695), and the sign-off run counted 3,102
    shorts; run 030, the trunk of ee0614f on the same placement, left 94,256. Run 015's two
@@ -261,7 +264,8 @@ at a fixed one. From a clean clone of 0bf4808 it took 61 minutes (3,649 s) alone
 115 minutes for 2aa65b0 beside a sign-off run, and 88 minutes (5,263 s) for e4b124d beside a
 detailed route, 120 minutes (7,178 s) for 5b040ed, mostly alone (its placement repair ran
 single-threaded for 48 minutes), 121 minutes (7,230 s) for d653f2c beside an ECO round's
-detailed route at 12 threads, and 72 minutes (4,346 s) for 9b63478 beside the same round's repair, inside the 180-minute bound but not the 20
+detailed route at 12 threads, 72 minutes (4,346 s) for 9b63478 beside the same round's repair, and 60 minutes (3,592 s)
+for f6accce beside a sign-off run, inside the 180-minute bound but not the 20
 minutes aimed at. `make signoff` builds everything that is
 missing, from synthesis through the clock tree, routing (detailed routing capped at its first
 iteration, `DETAILED_ROUTE_END_ITERATION`), the ECO round on the routed database if `RETX_ECO=1` (`make eco`,
