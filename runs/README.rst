@@ -273,3 +273,11 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - 0
      - 106,288 after iteration 0, 10,717 after iteration 3 (run 032: 10,166); ``lvs`` 179 shorts; ``electrical`` 174 slew pins at SS
      - 891 new cells (7 port buffers, 196 slew buffers, 688 hold buffers), 4,777 cells resized (3,351 threshold swaps); 2 h 38 min at 12 threads, 36.8 GB
+   * - `035 <035-second-eco-round.rst>`_ second ECO round (f6accce's, run at da0b8dc) on run 034's route, router iterations 0 to 3
+     - detailed route, iterations 0 to 3; fill, final report and GDS; ``signoff run --only slack,electrical,lvs,routing,drc``
+     - -274.7 at the start; -212.3 after the setup repair (session figure); -281.92 at SS and -78.32 at TT routed (``slack``), behind a 200 um net that the round did not edit but routed again
+     - -198,190 at the start; -120,073 after the setup repair; -154,400 routed at SS (4,234 endpoints)
+     - +6.9 at the start; +10.0 after the hold repair; met routed at every corner (``slack``)
+     - 0
+     - 108,221 after iteration 0, 11,951 after iteration 3; ``routing`` 11,872 markers (2,237 shorts), ``drc`` 401 markers, ``lvs`` 202 shorts; ``electrical`` 105 slew pins at SS
+     - 177 new cells (43 slew buffers, 134 hold buffers), 3,819 cells resized (3,324 threshold swaps); 1 h 45 min at 12 threads, 36.7 GB

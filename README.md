@@ -34,8 +34,11 @@ Run 034 ran the round of 9b63478 (no delay cells in the slew repair, setup repai
 and threshold swaps) on the same route: `signoff`'s `slack` check then reads hold met at every
 corner, setup -274.75 ps at SS with TNS -198.2 ns (run 027: -257.21 ps, -493.4 ns) and -20.68 ps
 at TT, `electrical` 174 slew pins at SS (run 027: 900) and `lvs` 179 shorts (run 027: 83). The
-worst path ends on a weak wire repeater of the round's slew repair, which f6accce bars (not yet
-routed), and the round stays off by default (item 1).
+worst path ends on a weak wire repeater of the round's slew repair, which f6accce bars. Run 035
+ran the round of f6accce again on run 034's route: setup TNS -154.4 ns with 4,234 failing
+endpoints, hold met, 105 slew pins at SS, but the worst slack -281.92 ps at SS and -78.32 ps at
+TT, on a 200 um net that the round did not edit and routed again slower. The round stays off by
+default (item 1).
 
 ## RTL freeze
 
@@ -56,11 +59,12 @@ outline.
 ## Status
 
 Figures come from the runs in `runs/` (table in `runs/README.rst`). The full sign-off figures
-are those of run 023, recorded in `runs/signoff.csv`. Runs 024 to 034 are trials of later
+are those of run 023, recorded in `runs/signoff.csv`. Runs 024 to 035 are trials of later
 commits from run 023's netlist, read by the flow's reports, a global-route probe and the own
 `clock_tree` check; run 027's routed database was also read by six checks of `signoff`
-(`signoff run --only`, `runs/027-channels-trunk-grt-repair.rst`) and run 034's by three
-(`runs/034-eco-sizing.rst`), which is not a sign-off run.
+(`signoff run --only`, `runs/027-channels-trunk-grt-repair.rst`), run 034's by three
+(`runs/034-eco-sizing.rst`) and run 035's by five (`runs/035-second-eco-round.rst`), which is not
+a sign-off run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -71,19 +75,19 @@ commits from run 023's netlist, read by the flow's reports, a global-route probe
 | Setup at SS with OCV, placed | WNS no worse than -55 ps | -62.6 ps with the leaf stage budgeted at 100 ps (TNS -598.1 ps); -51.6 ps (TNS -8,400 ps) from the same netlist with the bank channels, the default since e4b124d; run 019, with a 0.2% larger die, reached -22.8 ps | 023; 027 |
 | Setup at SS after the tree, flow | 0 ps | -282.6 ps after hold repair, with no setup repair after the tree; -237.8 ps with the trunk of ee0614f on the same placement; -336.7 ps with that trunk and the bank channels | 023; 026; 027 |
 | Setup at SS on global-route parasitics | 0 ps | -173.4 ps (TNS -340,050 ps, 6,725 endpoints) after the repair after global routing, with the bank channels and the trunk of ee0614f; -291.1 ps (TNS -842,972 ps) with the same repair and trunk but no channels; -559.7 ps with that trunk and no repair, against -564.6 ps for run 023's tree | 027; 028; 026 |
-| Setup, routed and extracted | 0 ps at SS, TT and FF | -665.65 ps at SS (13,896 of 51,528 endpoints), -375.7 ps at TT, -207.2 ps at FF; with the bank channels and the repair after global routing, -257.21 ps at SS (7,227 of 51,358 endpoints, TNS -493.4 ns), -3.78 ps at TT (1 endpoint), met at FF; after the ECO round on that route, -274.75 ps at SS (4,944 endpoints, TNS -198.2 ns), -20.68 ps at TT (4 endpoints), met at FF | 023, sign-off `slack`; 027 and 034 (9b63478), `signoff --only slack` |
-| Hold, routed and extracted | 0 ps | -42.9 ps at SS (59 endpoints), -64.0 ps at TT (239), -82.2 ps at FF (483); run 027: met at SS and TT, -3.57 ps at FF (28 endpoints, from the `rec_valid` input); run 034: met at every corner and mode (worst +6.86 ps) | 023, sign-off `slack`; 027 and 034, `signoff --only slack` |
+| Setup, routed and extracted | 0 ps at SS, TT and FF | -665.65 ps at SS (13,896 of 51,528 endpoints), -375.7 ps at TT, -207.2 ps at FF; with the bank channels and the repair after global routing, -257.21 ps at SS (7,227 of 51,358 endpoints, TNS -493.4 ns), -3.78 ps at TT (1 endpoint), met at FF; after the ECO round on that route, -274.75 ps at SS (4,944 endpoints, TNS -198.2 ns), -20.68 ps at TT (4 endpoints), met at FF; after a second round, -281.92 ps at SS (4,234 endpoints, TNS -154.4 ns), -78.32 ps at TT (1 endpoint), met at FF | 023, sign-off `slack`; 027, 034 (9b63478) and 035 (da0b8dc), `signoff --only slack` |
+| Hold, routed and extracted | 0 ps | -42.9 ps at SS (59 endpoints), -64.0 ps at TT (239), -82.2 ps at FF (483); run 027: met at SS and TT, -3.57 ps at FF (28 endpoints, from the `rec_valid` input); run 034: met at every corner and mode (worst +6.86 ps); run 035: met at every corner and mode | 023, sign-off `slack`; 027, 034 and 035, `signoff --only slack` |
 | Global-route overflow | 0 | 0 | 023 |
-| Detailed routing | no violation | 94,524 violations after the first iteration, where the run is capped; 94,256 with the trunk of ee0614f; with the bank channels and the repair after global routing, 8,195 after iterations 0 to 4 (1,878 shorts; the `routing` check: 4 of 44 items pass, 1,663 shorts), 7,697 of them at the tops of the bank channels; the ECO round's new route of that placement (run 034), 10,717 after iterations 0 to 3 (`routing` not run) | 023; 030; 027, router and `signoff --only routing`; 034, router |
-| DRC | no violation | 3 of 22 judged rules pass (M3.S.6 2,085, M4.AUX.3 1,299, M4.S.1 946, M4.S.2 370, M2.S.6 288 and others); run 027: 3 of 15 judged rules pass, 214 markers (M4.S.2 54, M3.S.6 46, M5.S.2 24 and smaller) | 023, sign-off `drc`; 027, `signoff --only drc` |
-| LVS | no short or open | 3,102 shorts, VDD to VSS among them; run 027: 83 shorts, VDD to VSS among them; run 034: 179 shorts, VDD to VSS among them | 023, sign-off `lvs`; 027 and 034, `signoff --only lvs` |
-| Slew and capacitance | within the library limits | 4,641 pins over the slew limit at SS (worst 1.373 ns), 13 over capacitance; run 027: 900 pins over slew at SS (worst 0.664 ns), 318 at TT, 349 at FF, capacitance within limits; in both, seven `scan_out` ports with no port buffer (one is added after stitching since c59826a); run 034 (the ECO round on run 027's route): 174 pins over slew at SS (worst 0.577 ns), 90 at TT, 124 at FF, capacitance within limits, every scan output buffered | 023, sign-off `electrical`; 027 and 034, `signoff --only electrical` |
-| Core-clock insertion, skew | 350 ps, 80 ps at SS | 365.5 ps and 69.0 ps routed with the trunk of ee0614f and the bank channels (TT 295.5 and 60.5, FF 259.5 and 56.9): skew passes, insertion is 15.5 ps over; 360.6 and 66.5 ps after the ECO round's new route of the same tree (run 034), 10.6 ps over; 390.3 and 94.9 ps for that trunk without the channels on run 023's placement, 506.1 and 194.8 ps for run 023's tree | 027, 034, 030, 023 (own `clock_tree`) |
+| Detailed routing | no violation | 94,524 violations after the first iteration, where the run is capped; 94,256 with the trunk of ee0614f; with the bank channels and the repair after global routing, 8,195 after iterations 0 to 4 (1,878 shorts; the `routing` check: 4 of 44 items pass, 1,663 shorts), 7,697 of them at the tops of the bank channels; the ECO round's new route of that placement (run 034), 10,717 after iterations 0 to 3 (`routing` not run); a second round (run 035), 11,951 after iterations 0 to 3, and the `routing` check 4 of 45 items, 11,872 markers with 2,237 shorts, 9,876 of them at y 150 to 165 um | 023; 030; 027, router and `signoff --only routing`; 034, router; 035, router and `signoff --only routing` |
+| DRC | no violation | 3 of 22 judged rules pass (M3.S.6 2,085, M4.AUX.3 1,299, M4.S.1 946, M4.S.2 370, M2.S.6 288 and others); run 027: 3 of 15 judged rules pass, 214 markers (M4.S.2 54, M3.S.6 46, M5.S.2 24 and smaller); run 035: 3 of 17 items pass, 401 markers (M3.S.6 83, M4.S.2 72, M4.AUX.3 60 and smaller) | 023, sign-off `drc`; 027 and 035, `signoff --only drc` |
+| LVS | no short or open | 3,102 shorts, VDD to VSS among them; run 027: 83 shorts, VDD to VSS among them; run 034: 179 shorts, VDD to VSS among them; run 035: 202 shorts, VDD to VSS among them | 023, sign-off `lvs`; 027, 034 and 035, `signoff --only lvs` |
+| Slew and capacitance | within the library limits | 4,641 pins over the slew limit at SS (worst 1.373 ns), 13 over capacitance; run 027: 900 pins over slew at SS (worst 0.664 ns), 318 at TT, 349 at FF, capacitance within limits; in both, seven `scan_out` ports with no port buffer (one is added after stitching since c59826a); run 034 (the ECO round on run 027's route): 174 pins over slew at SS (worst 0.577 ns), 90 at TT, 124 at FF, capacitance within limits, every scan output buffered; run 035 (a second round): 105 at SS (worst 0.845 ns), 46 at TT, 100 at FF | 023, sign-off `electrical`; 027, 034 and 035, `signoff --only electrical` |
+| Core-clock insertion, skew | 350 ps, 80 ps at SS | 365.5 ps and 69.0 ps routed with the trunk of ee0614f and the bank channels (TT 295.5 and 60.5, FF 259.5 and 56.9): skew passes, insertion is 15.5 ps over; 360.6 and 66.5 ps after the ECO round's new route of the same tree (run 034), 10.6 ps over; 358.2 and 64.0 ps after a second round (run 035), 8.2 ps over; 390.3 and 94.9 ps for that trunk without the channels on run 023's placement, 506.1 and 194.8 ps for run 023's tree | 027, 034, 035, 030, 023 (own `clock_tree`) |
 | Port register clock skew | at most 55.55 ps | passes at every corner; one AHB register clock pin at 140.5 ps of slew at TT against 60 ps; routed with the tree of ee0614f that pin passes and one core-clock pin (`u_ack_buffer.arrive_conn[0]`) reads 99.3 ps; with the bank channels as well the whole check passes | 023, sign-off `clocks`; 030 and 027, `signoff --only clocks` |
 | Static IR drop per rail | at most 3% | passes, 2.17% on VDD and 1.78% on VSS with the bump feed points of the floorplan | 023, sign-off `ir` |
 | Power at the sign-off corner | figure only | 91.43 mW | 023, sign-off `power` |
 | Idle to full-load standard-cell power | at most 15% | 58.0% (14.80 mW idle, 25.52 mW full load) | 023 (own `power_ratio`); breakdown of run 015 in `runs/015-idle-power.rst` |
-| SLVT share | at most 28% | 8.8% of 185,693 cells; 12.0% of 189,480 after run 034's threshold swaps | 023, 034 (own `cell_mix`) |
+| SLVT share | at most 28% | 8.8% of 185,693 cells; 12.0% of 189,480 after run 034's threshold swaps, 13.7% of 189,657 after run 035's | 023, 034, 035 (own `cell_mix`) |
 | Flops behind clock gates | at least 90% | 95.3% of 23,115 flops | 023 (own `cell_mix`) |
 | No shape on V7, M8, V8, M9 | none | none | 023 (own `gds_layers`) |
 | Scan shift through every chain | all 17 | 17 chains, 23,115 flops | 023 (own `scan_shift`) |
@@ -97,7 +101,7 @@ commits from run 023's netlist, read by the flow's reports, a global-route probe
 | Line and branch coverage | at least 90% | 98.99% lines (2,059 of 2,080), 96.31% branches (836 of 868) | `make function` at d11c409 |
 | Mutants caught | at least 85% | 26 of 30 (86.7%, 16 of 20 control), four survivors explained under item 8 | `make function` at d11c409; same survivors in run 023 |
 | Protocol models | no error | both pass, seven broken variants fail | 218e69f |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: 20 passed; open `size`, `routing` (4 of 47 items; 78,038 router markers, 11,081 shorts), `drc`, `lvs`, `slack`, `clocks`, `electrical`, each with its pending row; on run 027's routed database `clocks` and `parasitics` pass and `slack`, `electrical`, `routing`, `drc` and `lvs` stay open, and on run 034's `slack`, `electrical` and `lvs` stay open (SIGNOFF PARTIAL runs) | 023 at d84e127 (2 h 24 min, 12 jobs); 027 with 4b1d0ff's configuration; 034 with 9b63478's |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: 20 passed; open `size`, `routing` (4 of 47 items; 78,038 router markers, 11,081 shorts), `drc`, `lvs`, `slack`, `clocks`, `electrical`, each with its pending row; on run 027's routed database `clocks` and `parasitics` pass and `slack`, `electrical`, `routing`, `drc` and `lvs` stay open, on run 034's `slack`, `electrical` and `lvs` stay open, and on run 035's `slack`, `electrical`, `lvs`, `routing` and `drc` (SIGNOFF PARTIAL runs) | 023 at d84e127 (2 h 24 min, 12 jobs); 027 with 4b1d0ff's configuration; 034 with 9b63478's; 035 with da0b8dc's |
 
 The slice is one flat level, so the flat timing check across a hierarchy does not apply.
 
@@ -154,11 +158,20 @@ Open, in order:
    The new worst path ends on a BUFx2 wire repeater of the slew repair that drives 38.8 fF at
    373 ps of slew: the repair sizes repeaters on its own Steiner estimate, which the route
    exceeds, and 149 of its repeaters were BUFx2. Since f6accce it may not use BUFx2 or BUFx3;
-   on the same start it then takes BUFx4f and larger (probe, not routed). A probe of a second
-   round with that code on run 034's route, stopped before routing, read -212.1 ps after its
-   slew repair, and its setup repair cut TNS to -120.1 ns without moving the worst slack
-   (session figures, `runs/034-eco-sizing.rst`). The round stays off by default
-   (`RETX_ECO ?= 0`) until a routed run of it gains on setup too.
+   on the same start it then takes BUFx4f and larger (probe, not routed). Run 035 ran that
+   round on run 034's route and routed it: -212.3 ps and TNS -120.1 ns in the session, and
+   routed, `slack` reads -281.92 ps at SS (4,234 endpoints, TNS -154.4 ns), -78.32 ps at TT (one
+   endpoint) and hold met, `electrical` 105 slew pins at SS. The new worst path ends on a 200 um
+   net from a repeater of the repair after global routing to its flop, 845 ps of slew, which
+   was within the slew limit on run 034's route: the round did not edit it, but destroys every
+   wire, and its new route is slower (`runs/035-second-eco-round.rst`). Each round mends the
+   nets that it sees and leaves new misses on nets that it routes again, so it does not
+   converge on the worst slack. A probe gave run 035's route to the router in a new session,
+   which keeps existing wires in its first three iterations: it stopped with DRT-1231 (a scan
+   enable pin without an access point), as run 029 did, so the wires cannot be kept across
+   sessions. The round stays off by default (`RETX_ECO ?= 0`); what it needs is the repair and
+   the router in the session that made the route, so that only the edited nets are routed
+   again.
 2. Routing. `make signoff` caps detailed routing at its first iteration. Run 023 left 94,524
    violations by the router's count (run 019: 92,695), and the sign-off run counted 3,102
    shorts; run 030, the trunk of ee0614f on the same placement, left 94,256. Run 015's two
@@ -178,6 +191,9 @@ Open, in order:
    the stacks, and global-route wire grew 1.5% with worse setup at every stage before routing.
    The congestion follows the pair logic, so the default stays 0 (run 027's placement); the
    wiring between that logic and the SRAM pins along the channel is the next thing to address.
+   On run 035's route (two ECO rounds on run 027's placement, each routed again with iterations
+   0 to 3) `signoff`'s `routing` check counts 11,872 markers with 2,237 shorts, 9,876 of them at
+   y 150 to 165 um, and its `drc` check 328 of its 401 markers there.
 3. Clock tree. Since ee0614f no trunk buffer stands in a channel or over a row macro, sinks on
    both sides of the row are cut along its middle, and the fabric clock's gates get copies at
    their flops. Routed on run 023's placement (run 030) that tree reads 390.3 ps insertion and
