@@ -134,3 +134,17 @@ violation up to 20%, and then the step stopped with DRT-1231: the scan-enable pi
 ``u_rtt_estimator.word_latest[19]`` has no access point. Run 029 stopped with the same message on
 five flop D pins. A route is therefore not carried on across sessions here, and the round keeps
 destroying every wire.
+
+A second probe tried the repair inside the session that made the route. It loaded run 027's
+global route (``5_1_grt.odb``), ran ``detailed_route`` iteration 0 at 12 threads (102,205
+violations, the count of run 027's iteration 0), then, still in that session, repaired slew on
+global-route estimates (26 buffers in 20 nets, 2 cells resized, slew misses 65 -> 1), legalized
+the new and resized cells with every other cell held, closed the incremental global route (583
+nets left without a wire), and called ``detailed_route`` again with iterations 0 to 3, no wire
+destroyed. The second call ran pin access again over the whole design, carried the first call's
+102,205 markers into its first iteration, and stopped at 20% of that iteration with DRT-1231 on
+nine flop pins that the edits had not touched (for example the D pin of
+``u_loss_detector.g_conn[3].deadline_q[15]``). So with the installed OpenROAD the router does
+not route only the edited nets of this design, in a new session or in the same one, and an ECO
+round has to route every net again. A setup repair was left out of this probe: without a limit
+it worked through all 6,724 failing endpoints, and two attempts were stopped in it.

@@ -169,9 +169,10 @@ Open, in order:
    converge on the worst slack. A probe gave run 035's route to the router in a new session,
    which keeps existing wires in its first three iterations: it stopped with DRT-1231 (a scan
    enable pin without an access point), as run 029 did, so the wires cannot be kept across
-   sessions. The round stays off by default (`RETX_ECO ?= 0`); what it needs is the repair and
-   the router in the session that made the route, so that only the edited nets are routed
-   again.
+   sessions. A second probe repaired slew inside the session that made the route and called the
+   router again without destroying a wire: it ran pin access again and stopped with DRT-1231 on
+   nine flop pins that the edits had not touched. With the installed OpenROAD an ECO round
+   therefore routes every net again, and the round stays off by default (`RETX_ECO ?= 0`).
 2. Routing. `make signoff` caps detailed routing at its first iteration. Run 023 left 94,524
    violations by the router's count (run 019: 92,695), and the sign-off run counted 3,102
    shorts; run 030, the trunk of ee0614f on the same placement, left 94,256. Run 015's two
