@@ -66,7 +66,10 @@
       "+test=loss",
       "+test=window",
       "+test=rebuild",
-      "+test=rebuild +seed=2"
+      "+test=rebuild +seed=2",
+      "+test=faults_fabric",
+      "+test=faults_walker",
+      "+test=faults_detector"
     ]
   },
   "spec": "doc/spec.rst",

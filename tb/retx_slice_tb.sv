@@ -2803,6 +2803,11 @@ module retx_slice_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // directed cases of faults, in three runs
+
+`include "faults.svh"
+
+  // ---------------------------------------------------------------------------------------------
   // run selection
 
   initial begin
@@ -2833,7 +2838,8 @@ module retx_slice_tb;
     wait_core_ready();
 
     if (!(test inside {"workload", "registers", "reset_core", "reset_fabric", "reset_both", "loss", "window",
-                       "pto_order", "rebuild"})) begin
+                       "pto_order", "rebuild", "faults_fabric", "faults_walker",
+                       "faults_detector"})) begin
       fail($sformatf("unknown test %s", test));
     end else begin
       bench_state::started = 1;
@@ -2928,6 +2934,33 @@ module retx_slice_tb;
       #10;
     if (test == "rebuild") begin
       run_rebuild();
+      bench_state::finished = 1;
+    end
+  end
+
+  initial begin
+    while (!bench_state::started)
+      #10;
+    if (test == "faults_fabric") begin
+      run_faults_fabric();
+      bench_state::finished = 1;
+    end
+  end
+
+  initial begin
+    while (!bench_state::started)
+      #10;
+    if (test == "faults_walker") begin
+      run_faults_walker();
+      bench_state::finished = 1;
+    end
+  end
+
+  initial begin
+    while (!bench_state::started)
+      #10;
+    if (test == "faults_detector") begin
+      run_faults_detector();
       bench_state::finished = 1;
     end
   end

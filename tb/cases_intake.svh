@@ -1,0 +1,3 @@
+// record intake cases
+task automatic run_cases_intake();
+endtask

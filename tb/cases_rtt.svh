@@ -1,0 +1,3 @@
+// RTT register and turnaround cases
+task automatic run_cases_rtt();
+endtask
