@@ -404,11 +404,15 @@ in ascending order of the lost records' numbers.
 headroom for records that the builder numbered before it saw the flag. The flag
 reflects a record transferred at edge e no later than edge e+3 (port register
 at e, window count at e+1, compare at e+2, output register at e+3). It falls
-with the same latency.
+once used is below 24, no later than 11 edges after the pointer of the last
+freed record is presented on ``rel_``, or the descriptor of a lost one on
+``rbd_``, because the base moves up one slot a cycle over the freed slots.
 
 The builder numbers a new packet of connection c only while it sees
 ``rec_ring_full[c]`` low, and hands that packet's record in no later than four
-cycles after the last low sample it relied on. At most seven records can then
+cycles after the last low sample it relied on. Offered every cycle, records are
+taken four in five cycles, and the builder numbers no more packets than it can
+hand in within those four cycles at that rate. At most six records can then
 follow the one that brought used to 24, and the ring still has room for all
 of them. The headroom counts records, so this holds only because the builder
 skips no number (see Packet numbers).
@@ -434,14 +438,16 @@ Connection 7 has base 100, next_pn 122 and one queued descriptor, so used is
      - the builder samples the flag high and numbers nothing more for
        connection 7
    * - e+1 to e+7
-     - records 123 to 129, numbered on low samples, arrive and are accepted,
-       used becomes 31
+     - records 123 to 128, numbered on low samples, transfer at e+1, e+2,
+       e+3, e+5, e+6 and e+7 and are accepted, used becomes 30
+       (``rec_ready`` is low for edge e+4, because the intake takes four
+       records in five cycles)
    * - later
-     - the descriptor is taken on ``rbd_`` and gets number 130, used stays 31
-       (span 31, queued 0)
+     - the descriptor is taken on ``rbd_`` and gets number 129, used stays 30
+       (span 30, queued 0)
 
-Number 130 maps to slot 2, while the live numbers 100 to 129 occupy slots 4 to
-31 and 0 to 1, so the slot is free. Had the slice counted records instead of
+Number 129 maps to slot 1, while the live numbers 100 to 128 occupy slots 4 to
+31 and 0, so the slot is free. Had the slice counted records instead of
 the span, the second review's case S4 (see the design review) would have
 reused a live slot.
 
@@ -607,9 +613,10 @@ latest RTT is the frame's time minus the send time of the largest, as an
 unsigned 32-bit difference.
 
 The walker reads every acknowledged, lost and retired record, the largest
-first and then in ascending order, up to two a cycle from different banks. It
-releases the pointers of acknowledged and retired records on ``rel_`` and sums
-the sizes. The pointer of a lost record goes into its descriptor instead (see
+first and then in ascending order, up to two a cycle from different banks. In a
+frame of several beats, the records that each beat marks are walked as one job
+in that order, beat after beat. The walker releases the pointers of
+acknowledged and retired records on ``rel_`` and sums the sizes. The pointer of a lost record goes into its descriptor instead (see
 Packet numbers). The acknowledged bytes are the sizes of the newly
 acknowledged ack-eliciting records, and the lost bytes the sizes of the
 records declared lost. A record that is not
@@ -634,8 +641,10 @@ lost, by either threshold.
   lost once (now - send time) >= loss_delay.
 
 A record that is not ack-eliciting is never declared lost. The peer does not
-acknowledge such packets on their own, so once one falls under either
-threshold it is retired quietly: pointer released, no lost bytes, no rebuild.
+acknowledge such packets on their own, so they are retired quietly instead
+(pointer released, no lost bytes, no rebuild). At a frame's last beat every
+such record in flight with pn + 3 <= largest is retired, and at a loss deadline
+every such record in flight below the largest is retired, whatever its age.
 The same retire applies at the base of a nearly full ring (see Window and ring
 full).
 
@@ -666,34 +675,39 @@ threshold) or PTO. It is set as follows.
      - If the mode is not loss, mode PTO, deadline = ``rec_time`` + PTO.
    * - loss deadline reached
      - The ring's in-flight ack-eliciting records below the largest are read,
-       and each with (now - send) >= loss_delay becomes lost (records there
-       that are not ack-eliciting are retired). Then the deadline is re-armed
-       as after a frame.
+       and each with (now - send) >= loss_delay becomes lost. Every in-flight
+       record below the largest that is not ack-eliciting is retired,
+       whatever its age. Then the deadline is re-armed as after a frame.
    * - PTO deadline reached
      - The oldest in-flight ack-eliciting record becomes lost and
-       ``PTO_EXPIRIES`` counts it. The PTO count grows by one, and the
-       deadline is re-armed as PTO from now with the new count, or off when
-       nothing ack-eliciting is in flight.
+       ``PTO_EXPIRIES`` counts the expiry (interface, Registers). The PTO
+       count grows by one, and the deadline is re-armed as PTO from now with
+       the new count, or off when nothing ack-eliciting is in flight.
    * - clear, reset
      - off
 
 The time threshold of the records just below the largest, at a frame's last
 beat, is checked with the frame's time and the RTT as this frame has updated
 it, in the order of RFC 9002, appendix A.7, which updates the RTT before it
-looks for lost packets. Losses declared by the detector give a report of
-(connection, 0, lost bytes) on ``cc_`` at once. Their records always pass
-through lost-waiting, so their descriptors are queued a few cycles later (see
-Rebuild queue).
+looks for lost packets. The losses of this check are in the frame's own report
+on ``cc_``. Losses declared at an expired deadline give a report of
+(connection, 0, lost bytes) on ``cc_`` at once, so the detector's reports of
+that form are those of expired deadlines. Every record that the detector
+declares lost passes through lost-waiting, so its descriptor is queued a few
+cycles later (see Rebuild queue).
 
 Expired deadlines are compared against a registered copy of the time base, and
 their expired flags are registered. The lowest-numbered expired connection is
 selected in one cycle. A loss is declared no earlier than the time base
-reaching the deadline and, with the walker idle, within 100 core cycles of it.
+reaching the deadline and, with the walker idle and no other job waiting,
+within 100 core cycles of it. Each job served first adds its job time, and an
+expiry also waits behind every lower-numbered expiry that falls due meanwhile.
 
-A frame takes precedence over the deadline that it replaces. From the transfer
-of its first beat on ``ack_`` until the loss detector has evaluated it, a frame
-holds off the expiry of its connection's deadline, so an expiry never acts on
-a deadline that a frame accepted earlier has already moved. The frame's own
+A frame takes precedence over the deadline that it replaces. From the edge
+after the transfer of its first beat on ``ack_`` until the loss detector has
+evaluated it, a frame holds off the expiry of its connection's deadline, so an
+expiry never acts on a deadline that a frame accepted earlier has already
+moved. The frame's own
 time-threshold check uses the largest acknowledged of that frame, and a later
 frame of the same connection marks nothing until that check is done.
 
@@ -701,18 +715,22 @@ The loss detector has one engine, which serves three kinds of job: the
 evaluation at the end of every accepted frame, an expired deadline, and the
 arming of a connection that had no deadline. The kinds take turns, the kind
 served last going to the back, so no kind waits behind a stream of another.
-A job takes 13 to 15 core cycles. A connection that already has a PTO
-deadline keeps it when a new ack-eliciting record arrives, since the deadline
-can then only be early. When it expires, the engine reads the newest
-ack-eliciting record in flight and re-arms to that record's send time plus
-the PTO, declaring nothing, unless that time has also passed. The ports see
-the same losses at the same times as with a deadline moved at every record.
+A job takes at least 10 core cycles, and longer when it has to wait for the
+connection lookup, a bank, the connection-state SRAM or the walker, each of
+which serves other requests ahead of the detector (see Port claims). A
+connection that already has a PTO deadline keeps it when a new ack-eliciting
+record arrives, since the deadline can then only be early. When it expires,
+the engine reads the newest ack-eliciting record in flight and re-arms to that
+record's send time plus the PTO, declaring nothing and counting nothing,
+unless that time has also passed. The ports see the same losses at the same
+times as with a deadline moved at every record.
 
-The engine evaluates at most one frame in about 14 cycles, and at most eight
-frames wait for their evaluation. Frames that come faster wait at the end of
-the walker's mark stage and then in the ACK buffer, and their releases and
-reports come later by the same amount. The sustained workload sends a frame
-every 16 to 32 cycles, and every 8 cycles for a while after a loss burst.
+The engine evaluates at most one frame in 10 cycles, and fewer while other
+jobs take their turns or a job waits for a port. At most eight frames
+wait for their evaluation. Frames that come faster wait at the end of the
+walker's mark stage and then in the ACK buffer, and their releases and reports
+come later by the same amount. The sustained workload sends a frame every 16
+to 32 cycles, and a frame every 8 cycles for 1,200 cycles after a loss burst.
 
 Two cases show why the PTO loss is needed (the second review's case S1). A
 connection whose 32 data packets are all dropped, or whose ACKs are all
@@ -806,9 +824,11 @@ after the builder has stopped using it, so from the clear on the builder hands
 in no record of it and takes no descriptor of it.
 
 From the cycle the clear reaches the core until it completes, the slice
-refuses records and drops ACK frames of that connection. A frame of the
-connection that is open when the clear arrives is dropped up to its
-``ack_last``, and it stays counted in ``ACK_FRAMES``. The walker releases the
+refuses records and drops ACK frames of that connection. A frame is open once
+its first beat has left the ACK buffer. A frame of the connection that is open
+when the clear reaches the core is dropped up to its ``ack_last`` and stays
+counted in ``ACK_FRAMES``. A frame that is still in the ACK buffer then is
+dropped whole and counted in ``ACK_FRAMES_DROPPED``. The walker releases the
 connection's records quietly on ``rel_``, whether they are in flight,
 acknowledged, lost, retired or lost-waiting. A quiet release reports no bytes,
 counts nothing in ``PACKETS_ACKED`` or ``PACKETS_LOST``, sends no ``cc_``
@@ -827,9 +847,10 @@ without a transfer, and it is safe because the builder has stopped taking
 descriptors of that connection.
 
 Queue entries carry a one-bit epoch that toggles with each clear of their
-connection, so an entry queued before the clear is recognised when it reaches
-the head. ``CLEAR_STATUS.busy`` is 1 from the write until every such entry has
-left the queue and the state above is reset.
+connection, so an entry queued before the clear is recognised and discarded as
+it reaches the head of the queue, which is the entry behind the descriptor
+presented on ``rbd_``. ``CLEAR_STATUS.busy`` is 1 from the write until the last
+such entry has left the queue and the state above is reset.
 
 A ``CLEAR`` write while busy, or of a number at or above ``CONNECTIONS``, gets
 an ERROR response and has no effect.
@@ -844,7 +865,7 @@ Units
    * - unit
      - job
    * - ``record_intake``
-     - Accepts a record every cycle it is offered, decides accept or refuse,
+     - Takes up to four records in five cycles, decides accept or refuse,
        keeps the per-connection window state and slot status, writes accepted
        records to their banks through a four-record buffer, and drives
        ``rec_ring_full``.
@@ -944,13 +965,13 @@ every two cycles never stall (``bench_record_stall_cycles`` = 0).
 
 The connection-state port serves the ACK's read-modify-write first, then the
 loss detector's guaranteed cycle (at least one in every four), then RTT reads
-from the register interface. The loss detector reads a connection's RTT only
-when it re-arms a deadline, where latency does not matter.
+from the register interface. The loss detector reads the connection's RTT in
+every job, so its wait for this port adds to the job time.
 
-The ACK buffer takes one beat per cycle. Beats pass through the four-beat
-register FIFO and touch the SRAM only when that is full, so a backlog drains at
-one beat per cycle. ``ack_ready`` falls only when the overflow SRAM is nearly
-full, which the sustained workload never reaches.
+The ACK buffer takes one beat per cycle until its four-beat register FIFO is
+full. Further beats pass through the single-port SRAM, two words each, so the
+buffer then takes at least one beat in every four cycles, and ``ack_ready``
+stays low for longer only when the overflow SRAM (128 beats) is nearly full.
 
 Hazards
 =======
