@@ -139,14 +139,19 @@ without a transfer (see Where requests meet).
 
 ``rec_ready`` depends only on the four-record intake buffer. Ring space is
 shown per connection by ``rec_ring_full``. Offered one every two cycles, as in
-the sustained workload, records are never held off.
+the sustained workload, records are never held off. Offered every cycle,
+records are taken four in five cycles.
 
-``ack_ready`` falls only when the ACK buffer's overflow SRAM (128 beats) is
-nearly full. The buffer takes one beat per cycle.
+The ACK buffer takes one beat per cycle until its four-beat register FIFO is
+full. Further beats pass through the single-port SRAM, two words each, so the
+buffer then takes at least one beat in every four cycles, and ``ack_ready``
+stays low for longer only when the overflow SRAM (128 beats) is nearly full.
 
 ``rec_ring_full[c]`` is 1 while used = (next_pn - base) + queued is 24 or
-more. It reflects a record transferred at edge e no later than edge e+3, and it
-falls with the same latency.
+more. It reflects a record transferred at edge e no later than edge e+3. It
+falls once used is below 24, no later than 11 edges after the pointer of the
+last freed record is presented on ``rel_``, or the descriptor of a lost one on
+``rbd_``.
 
 ``rbd_pn`` and ``rbd_pn_length`` of a descriptor transferred at edge h are
 driven from edge h+5 to edge h+6 and sampled by the builder at edge h+6. At
@@ -166,9 +171,12 @@ descriptor, and the builder hands the same pointer back in the rebuilt
 packet's record.
 
 On ``cc_`` there is one report at the end of every accepted ACK frame that
-newly acknowledges an ack-eliciting record or declares a record lost, and one
-for every loss by the loss detector (acknowledged bytes 0). Dropped frames,
-frames that change no bytes, quiet retires, refusals and clears give none.
+newly acknowledges an ack-eliciting record or declares a record lost. The
+losses of the frame's own time-threshold check are in that report. The reports
+of (connection, 0, lost bytes) that the loss detector sends on its own are
+those of expired deadlines, one for every expiry that declares a loss. Dropped
+frames, frames that change no bytes, quiet retires, refusals and clears give
+none.
 
 ``rec_ready``, ``ack_ready``, ``rbd_valid``, ``rel_valid`` and ``cc_valid``
 fall at the first edge that samples ``core_rst_n`` low, and a transfer at that
@@ -191,7 +199,9 @@ the following, and the testbench's builder keeps it.
   increasing packet-number order.
 * It numbers a new packet of connection c only while it sees
   ``rec_ring_full[c]`` low, and hands that packet's record in no later than
-  four cycles after the last low sample it relied on.
+  four cycles after the last low sample it relied on. It numbers no more
+  packets than it can hand in within those four cycles at the intake's rate
+  (four records in five cycles).
 * It numbers the new packets of c consecutively, so that each gets one more
   than the highest number it has used for c or been given for c on ``rbd_``.
   A skipped number widens the window's span by a place that the ring-full
@@ -206,7 +216,8 @@ the following, and the testbench's builder keeps it.
 * It stops using a connection before the connection is cleared, and from the
   ``CLEAR`` write on it hands in no record of that connection and takes no
   descriptor of it.
-* ``rec_time`` comes from the same time base as ``time_now``.
+* ``rec_time`` comes from the same time base as ``time_now``, and is at most
+  2^30 units before ``time_now`` at the record's transfer.
 
 A record that breaks the window (connection out of range, connection being
 cleared, a number below the next one whose slot is not pending for it, or a
@@ -241,11 +252,13 @@ the highest number sent.
 Registers
 =========
 
-Registers are 32 bits wide and word aligned at ``haddr[11:0]``. ID,
-CONNECTIONS and STATUS live on the fabric side and answer with no wait state.
-Every other register lives in the core domain and is reached through a
-four-phase request and acknowledge crossing, with ``hreadyout`` low for the wait
-states. Their number is not fixed (about five), and nothing may depend on it.
+Registers are 32 bits wide and word aligned at ``haddr[11:0]``. Every NONSEQ
+or SEQ transfer gets one wait state, because the decode works on registered
+inputs. ID, CONNECTIONS and STATUS live on the fabric side and answer after it,
+and an unmapped address then gets the two-cycle ERROR response. Every other
+register lives in the core domain and is reached through a four-phase request
+and acknowledge crossing, with ``hreadyout`` low for further wait states. Their
+number is not fixed (about five), and nothing may depend on it.
 
 ================  =====================  ======  ==========  ====================================================
 address           name                   access  reset       fields
@@ -274,20 +287,31 @@ address           name                   access  reset       fields
 0x094             PACKETS_LOST           RO      0           [31:0] records declared lost (packet threshold,
                                                              time threshold or PTO)
 0x098             DESCRIPTORS_SENT       RO      0           [31:0] ``rbd_`` handshakes
-0x09C             PTO_EXPIRIES           RO      0           [31:0] PTO deadlines reached
+0x09C             PTO_EXPIRIES           RO      0           [31:0] PTO expiries that declared a loss
 ================  =====================  ======  ==========  ====================================================
 
 Times are in time-base units (8.89 ns). Counters wrap at 2^32. The
 configuration, counters, RTT_SELECT and CLEAR_STATUS return to their reset
-values at a core reset, and a fabric reset leaves them alone.
+values at a core reset, and a fabric reset leaves them alone. The synchroniser
+of ``core_ready`` is not reset, so after a fabric reset alone ``core_ready``
+keeps the core's level. STATUS then reads 1 and core-domain accesses get OKAY.
+
+A write to MAX_ACK_DELAY, GRANULARITY or INITIAL_RTT acts from the next RTT
+update or deadline computed. Armed deadlines keep their value.
+
+PTO_EXPIRIES counts each PTO expiry that declares a record lost, including one
+whose record a CLEAR of its connection then takes over. It does not count an
+expiry whose record an ACK frame or a clear has marked first, nor an expiry
+that re-arms and declares nothing.
 
 Access rules:
 
 * A transfer acts when ``hsel``, ``hready`` and ``htrans`` NONSEQ or SEQ are
   sampled together. Each beat of a burst is handled as a single transfer.
-* A transfer with ``hsize`` other than word gets OKAY, writes nothing and reads
-  0. IDLE and BUSY transfers get OKAY with no effect.
-* An unmapped address gets the two-cycle ERROR response.
+* An unmapped address gets the two-cycle ERROR response. An address that is
+  not a multiple of four is unmapped, whatever the transfer's size.
+* A transfer to a mapped address with ``hsize`` other than word gets OKAY,
+  writes nothing and reads 0. IDLE and BUSY transfers get OKAY with no effect.
 * A write to a read-only register gets OKAY and has no effect.
 * An access to a core-domain register gets ERROR when ``core_ready`` is 0 as it
   starts, or falls while it waits.
@@ -399,10 +423,13 @@ resource, or says that the order is free and what each order gives.
      - From the cycle the clear reaches the core until it completes, records
        of c are refused and ACK frames of c are dropped. Traffic of other
        connections goes on.
-   * - CLEAR of c while an ACK frame of c is open
+   * - CLEAR of c while an ACK frame of c is open (its first beat has left
+       the ACK buffer)
      - The rest of the frame is dropped up to its ``ack_last``. The frame
        stays counted in ``ACK_FRAMES`` and is not counted in
        ``ACK_FRAMES_DROPPED``.
+   * - CLEAR of c while an ACK frame of c is still in the ACK buffer
+     - The frame is dropped whole and counted in ``ACK_FRAMES_DROPPED``.
    * - CLEAR of c while the walker handles records of c
      - From the cycle the clear reaches the core, the walker releases them
        quietly on ``rel_``. There are no bytes, no ``PACKETS_ACKED`` or
@@ -413,13 +440,19 @@ resource, or says that the order is free and what each order gives.
        and the descriptor's pointer is released on ``rel_``. The builder has
        stopped using c, so it does not take the descriptor.
    * - CLEAR of c and descriptors of c in the rebuild queue
-     - Entries queued before the clear are discarded at the head (pointer
-       released, nothing sent). ``busy`` stays 1 until the last has left.
+     - Entries queued before the clear are discarded as they reach the head
+       of the queue, which is the entry behind the descriptor presented on
+       ``rbd_`` (pointer released, nothing sent). ``busy`` stays 1 until the
+       last has left.
    * - CLEAR written while ``busy`` is 1
      - ERROR, no effect.
    * - A record of c and the quiet retire at the base of c
      - The record is handled first. The retire is re-checked against the new
        used count.
+   * - An ACK mark and the quiet retire of one ACK-only record
+     - Order free. The record is either acknowledged (counted in
+       ``PACKETS_ACKED``) or retired (not counted), and its pointer leaves
+       once.
    * - Refused-record pointers, walker pointers and pointers of discarded
        descriptors on ``rel_``
      - Order free between the sources. Each keeps its own order.
