@@ -616,14 +616,14 @@ The walker reads every acknowledged, lost and retired record, the largest
 first and then in ascending order, up to two a cycle from different banks. In a
 frame of several beats, the records that each beat marks are walked as one job
 in that order, beat after beat. The walker releases the pointers of
-acknowledged and retired records on ``rel_`` and sums the sizes. The pointer of a lost record goes into its descriptor instead (see
-Packet numbers). The acknowledged bytes are the sizes of the newly
-acknowledged ack-eliciting records, and the lost bytes the sizes of the
-records declared lost. A record that is not
-ack-eliciting releases its pointer only. At the end of the frame one report
-(connection, acknowledged bytes, lost bytes) goes out on ``cc_`` if either sum
-is non-zero. The 24-bit fields hold the worst case of 32 records of 65,535
-bytes (2,097,120).
+acknowledged and retired records on ``rel_`` and sums the sizes. The pointer
+of a lost record goes into its descriptor instead (see Packet numbers). The
+acknowledged bytes are the sizes of the newly acknowledged ack-eliciting
+records, and the lost bytes the sizes of the records declared lost. A record
+that is not ack-eliciting releases its pointer only. At the end of the frame
+one report (connection, acknowledged bytes, lost bytes) goes out on ``cc_`` if
+either sum is non-zero. The 24-bit fields hold the worst case of 32 records of
+65,535 bytes (2,097,120).
 
 A frame that newly acknowledges any record sets the connection's PTO count
 back to 0.
