@@ -2,56 +2,61 @@
 retx_slice integration
 ======================
 
-``retx_slice`` is one flat hardened block for the NIC top, placed eight times
-for 512 connections. It is built on ASAP7 with the seven-layer stack, in which
-signals and the power grid share M1 to M7, and the GDS has no shape on V7, M8,
-V8 or M9.
-The block is not built yet. Every view below is planned, and nothing in this
-document is a measured result.
+``retx_slice`` is one flat hardened block for the NIC top, placed eight times,
+each with ``CONNECTIONS`` hardware connections (32, see the specification). It
+is built on ASAP7 with the seven-layer stack, in which signals and the power
+grid share M1 to M7, and the GDS has no shape on V7, M8, V8 or M9.
 
 Hand-off views
 ==============
 
-The Makefile will build every view from a clean checkout with the installed
-tools.
+``make views`` builds every view from a clean checkout with the installed
+tools, running the flow first wherever its results are missing, and writes the
+views into ``build/flow/views/``. Each view comes from the routed database of
+the flow's last run in that folder. The README's status table names the run
+behind each figure, and no view is signed off.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 56 20
+   :widths: 18 30 52
 
    * - view
+     - file
      - contents
-     - status
    * - GDS
+     - ``retx_slice.gds``
      - the routed block on the seven-layer stack
-     - planned
    * - netlist
-     - the final Verilog netlist, scan chains stitched
-     - planned
+     - ``retx_slice.v``
+     - the final Verilog netlist of the routed block, scan chains stitched
    * - LEF abstract
+     - ``retx_slice.lef``
      - outline, pins on their edges, and obstructions on M1 to M7 for the NIC
        top in the same seven-layer stack
-     - planned
    * - Liberty
+     - ``retx_slice_slow.lib``, ``retx_slice_typical.lib``,
+       ``retx_slice_fast.lib``
      - one timing model per corner (SS, TT, FF), each written in its own
-       session with one corner loaded, from constraints without the clock
-       port's driving cell
-     - planned
+       session with only that corner's libraries loaded, from the routed
+       database with its parasitics and the ``func`` constraints, without the
+       ports' driving cells and with no clock source latency
    * - SPEF
-     - parasitics of the final layout per corner
-     - planned
+     - ``retx_slice_slow.spef``, ``retx_slice_fast.spef``
+     - parasitics extracted from the routed layout. The kit has one extraction
+       model, so both files hold the same extraction under the two corner
+       names
    * - SDC
-     - one file per mode, ``func`` and ``shift``, arranged by clock and
-       interface
-     - planned
+     - ``retx_slice_func.sdc``, ``retx_slice_shift.sdc``
+     - one file per mode, from ``constraints/func.sdc`` and
+       ``constraints/shift.sdc``
    * - trim script
+     - ``flow/trim_platform.tcl``
      - the build-time script that copies the platform and removes V7, M8, V8
        and M9 from its technology LEF, track set-up, RC set-up and global-route
-       adjustments
-     - written (flow), not yet used in a full build
+       adjustments. Every flow run uses the trimmed copy
    * - SRAM power figures
-     - the figures below, marked as estimates
-     - given
+     - this document
+     - the figures below, which are estimates
 
 The NIC top must use the same trimmed stack. The abstract obstructs M1 to M7
 over the whole block except at its pins, so with no layer above M7 the top
@@ -68,8 +73,9 @@ The transmit builder (west) hands in one record per sent packet and takes
 rebuild descriptors. It must:
 
 * number a new packet of a connection only while that connection's
-  ``rec_ring_full`` bit is low, and hand its record in within four cycles of
-  the last low sample it relied on,
+  ``rec_ring_full`` bit is low, hand its record in within four cycles of the
+  last low sample it relied on, and number no more packets than it can hand in
+  within those cycles (the intake takes four records in five cycles),
 * number the new packets of a connection consecutively, skipping no number,
   and hand their records in in that order,
 * take a descriptor of a connection only after handing in every record it has
@@ -119,9 +125,10 @@ Clocks, resets and scan
      - 17 chains. Chains 0 to 15 are on ``core_clk`` and chain 16 on
        ``hclk``, each shifted at 100 MHz.
 
-After a core reset the chip's software reads ``STATUS.core_ready`` before it
-touches any core-domain register. Each hardware connection is cleared through
-``CLEAR`` before it is given to a new QUIC connection.
+Both resets are applied at power-up, and ``hclk`` runs whenever ``core_clk``
+runs. After a core reset the chip's software reads ``STATUS.core_ready`` before
+it touches any core-domain register. Each hardware connection is cleared
+through ``CLEAR`` before it is given to a new QUIC connection.
 
 Power grid and bumps
 ====================
@@ -153,11 +160,15 @@ What exists
 ===========
 
 The repository holds the specification, the interface specification, the
-design review, the protocol models, this document, the sign-off
-configuration and the design description. The RTL of every unit and the
-self-checking testbench with its reference model exist. The testbench has
-eight runs, and they fail today on design faults that are being fixed. The
-Murphi message and pipeline models pass. The flow's scripts cover the trimmed
-platform, synthesis, floorplan and placement. Nothing after placement (clock
-tree, routing, the hand-off views, sign-off) exists yet. The README will list
-the targets against measured results once they exist.
+design review, the protocol models, this document, the sign-off configuration
+and the design description, with the RTL of every unit and the self-checking
+testbench with its reference model and twelve declared runs. The Murphi message
+and pipeline models pass. The flow covers the trimmed platform, synthesis, scan
+insertion, floorplan, placement, clock tree, routing, the finishing steps and
+the hand-off views above.
+
+The README reports the routed layouts that the flow has produced and lists
+every target against its measured figure, naming the run and commit behind
+each. None of them is signed off. The full sign-off run ends SIGNOFF OPEN, and
+the checks run on later routed databases end SIGNOFF PARTIAL, each with its
+open checks listed.
