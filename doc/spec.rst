@@ -690,10 +690,9 @@ The time threshold of the records just below the largest, at a frame's last
 beat, is checked with the frame's time and the RTT as this frame has updated
 it, in the order of RFC 9002, appendix A.7, which updates the RTT before it
 looks for lost packets. The losses of this check are in the frame's own report
-on ``cc_``. Losses declared at an expired deadline give a report of
-(connection, 0, lost bytes) on ``cc_`` at once, so the detector's reports of
-that form are those of expired deadlines. Every record that the detector
-declares lost passes through lost-waiting, so its descriptor is queued a few
+on ``cc_``. Losses declared at an expired deadline give a report of their own,
+(connection, 0, lost bytes), on ``cc_`` at once. Every record that the detector
+declares lost passes through lost-waiting, and its descriptor is queued a few
 cycles later (see Rebuild queue).
 
 Expired deadlines are compared against a registered copy of the time base, and
