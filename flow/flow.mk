@@ -152,10 +152,13 @@ $(RESULTS)/6_final.odb: $(STAMPS)/finish.md5
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS_ROUTE) do-gds
 
-# hand-off views, each Liberty file from a session with only its own corner loaded
+# hand-off views, each Liberty file from a session with only its own corner loaded and each SDC
+# from a session with only its mode's constraints
 VIEW_CORNERS = slow typical fast
+VIEW_MODES = func shift
 
-views: $(VIEWS)/retx_slice.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/retx_slice_$(corner).lib)
+views: $(VIEWS)/retx_slice.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/retx_slice_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/retx_slice_$(mode).sdc)
 
 $(VIEWS)/retx_slice.lef: $(RESULTS)/6_final.gds flow/write_views.tcl
 	@mkdir -p $(VIEWS)
@@ -167,6 +170,11 @@ $(VIEWS)/retx_slice.lef: $(RESULTS)/6_final.gds flow/write_views.tcl
 	cp $(RESULTS)/6_final_fast.spef $(VIEWS)/retx_slice_fast.spef
 
 $(VIEWS)/retx_slice_%.lib: $(RESULTS)/6_final.gds flow/write_views.tcl
+	@mkdir -p $(VIEWS)
+	PLATFORM_DIR=$(PLATFORM_7M) RETX_RESULTS=$(RESULTS) RETX_VIEWS=$(VIEWS) RETX_VIEW=$* \
+		openroad -exit -no_init -threads $(FLOW_THREADS) flow/write_views.tcl -log $(VIEWS)/$*.log > /dev/null
+
+$(VIEWS)/retx_slice_%.sdc: $(RESULTS)/6_final.gds flow/write_views.tcl $(wildcard constraints/*.sdc)
 	@mkdir -p $(VIEWS)
 	PLATFORM_DIR=$(PLATFORM_7M) RETX_RESULTS=$(RESULTS) RETX_VIEWS=$(VIEWS) RETX_VIEW=$* \
 		openroad -exit -no_init -threads $(FLOW_THREADS) flow/write_views.tcl -log $(VIEWS)/$*.log > /dev/null
