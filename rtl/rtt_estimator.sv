@@ -53,6 +53,10 @@ module rtt_estimator
     return ({26'd0, value} < CONNECTIONS) ? value[INDEX_BITS-1:0] : '0;
   endfunction
 
+  function automatic logic conn_outside(input logic [5:0] value);
+    return {26'd0, value} >= CONNECTIONS;
+  endfunction
+
   // Sample FIFO
   // A sample is pushed up to five cycles after the walker last saw room, so room is kept for that
   localparam int SAMPLES = 8;
@@ -297,9 +301,11 @@ module rtt_estimator
     word_latest <= read_word[127:96];
   end
 
+  // A number at or above CONNECTIONS has no row of its own, so it reads as a connection before its
+  // first sample
   always_ff @(posedge clk) begin
     if (state == OP_READ) begin
-      op_first <= ~first_taken[conn_index(op_conn)];
+      op_first <= ~first_taken[conn_index(op_conn)] | conn_outside(op_conn);
     end
   end
 
