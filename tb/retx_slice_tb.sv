@@ -1435,7 +1435,12 @@ module retx_slice_tb;
   // ---------------------------------------------------------------------------------------------
   // sustained workload and the throughput figures
 
-  task automatic measure_ack1(int c, int range, ref longint worst);
+  task automatic measure_ack1(int c, int range, ref longint worst, ref longint release_worst);
+    rtt_t previous;
+    rtt_t updated;
+    logic [11:0] field;
+    longint start;
+    longint written;
     longint wanted[$];
     longint largest;
     longint ranges[4];
@@ -1470,6 +1475,12 @@ module retx_slice_tb;
       workload_acks = saved_acks;
       return;
     end
+    reg_write(12'h030, 32'(c));
+    if (ack_hot(c)) begin
+      fail($sformatf("bench: conn %0d deadline too close for the ack1 measurement", c));
+      workload_acks = saved_acks;
+      return;
+    end
     largest = -1;
     for (longint pn = model.next_pn[c] - 1; pn >= model.next_pn[c] - SLOTS && pn >= 0; pn--)
       if (model.in_flight(c, pn)) begin
@@ -1483,16 +1494,61 @@ module retx_slice_tb;
     end
     ranges = '{longint'(range), 0, 0, 0};
     gaps = '{0, 0, 0, 0};
+    previous = model.rtt[c];
     measure_tag = 1;
     measured = -1;
     queue_beat(c, 1, 1, largest, 0, 1, gaps, ranges, 1);
+    while (measure_start == 0 && measured < 0)
+      step(1);
+    start = measure_start;
+
+    // The RTT write itself is not seen at the ports. An RTT register that this sample changes is read
+    // until it shows the new value, and the edge of that response bounds the write from above.
+    updated = model.rtt[c];
+    field = 12'h000;
+    if (!updated.valid)
+      field = 12'h000;
+    else if (!previous.valid)
+      field = 12'h044;
+    else if (updated.latest != previous.latest)
+      field = 12'h040;
+    else if (updated.smoothed != previous.smoothed)
+      field = 12'h034;
+    else if (updated.variance != previous.variance)
+      field = 12'h038;
+    else if (updated.minimum != previous.minimum)
+      field = 12'h03C;
+    written = -1;
+    for (int i = 0; i < 40 && field != 12'h000 && written < 0; i++) begin
+      logic [31:0] data;
+      logic [31:0] expected;
+      reg_read(field, data);
+      case (field)
+        12'h044: expected = 32'd1;
+        12'h040: expected = updated.latest;
+        12'h034: expected = updated.smoothed;
+        12'h038: expected = updated.variance;
+        default: expected = updated.minimum;
+      endcase
+      if (data === expected)
+        written = cycle - start;
+    end
     for (int i = 0; i < 200 && measured < 0; i++)
       step(1);
     measure_tag = 0;
     if (measured < 0) begin
       fail($sformatf("ack1: largest of conn %0d never released", c));
     end else begin
-      note($sformatf("ack1 on conn %0d, range %0d: %0d cycles", c, range + 1, measured));
+      note($sformatf("ack1 on conn %0d, range %0d: largest released after %0d cycles, RTT seen after %0d", c,
+                     range + 1, measured, written));
+      if (measured > release_worst)
+        release_worst = measured;
+      if (field == 12'h000)
+        fail($sformatf("bench: the sample of conn %0d changes no RTT register", c));
+      else if (written < 0)
+        fail($sformatf("ack1: the RTT of conn %0d never showed the sample", c));
+      else if (written > worst)
+        worst = written;
       if (measured > worst)
         worst = measured;
     end
@@ -1545,6 +1601,7 @@ module retx_slice_tb;
 
   task automatic run_workload();
     longint ack1_worst;
+    longint ack1_release_worst;
     longint ack64;
     realtime load_start;
     realtime load_end;
@@ -1563,6 +1620,7 @@ module retx_slice_tb;
     ack_gap_min = 16;
     ack_gap_max = 32;
     ack1_worst = 0;
+    ack1_release_worst = 0;
     ack64 = -1;
 
     step(600);
@@ -1572,7 +1630,7 @@ module retx_slice_tb;
 
     // short ranges
     for (int i = 0; i < 4; i++) begin
-      measure_ack1(-1, i, ack1_worst);
+      measure_ack1(-1, i, ack1_worst, ack1_release_worst);
       step(400);
     end
 
@@ -1582,7 +1640,7 @@ module retx_slice_tb;
     advance_connection(connections - 2, 2);
     wait_deadline(connections - 2);
     fill_connection(connections - 2, SLOTS, 1);
-    measure_ack1(connections - 2, 31, ack1_worst);
+    measure_ack1(connections - 2, 31, ack1_worst, ack1_release_worst);
     step(500);
 
     // four ranges over 64 numbers
@@ -1602,7 +1660,7 @@ module retx_slice_tb;
     ack_gap_max = 8;
     peer_pairs_max = 1;
     step(1200);
-    measure_ack1(-1, 1, ack1_worst);
+    measure_ack1(-1, 1, ack1_worst, ack1_release_worst);
     ack_gap_min = 16;
     ack_gap_max = 32;
     peer_pairs_max = 4;
@@ -1643,6 +1701,7 @@ module retx_slice_tb;
 
     $display("FIGURE record_stall_cycles %0d", stall_cycles + refused_in_window);
     $display("FIGURE ack1_cycles %0d", ack1_worst);
+    $display("FIGURE ack1_release_cycles %0d", ack1_release_worst);
     $display("FIGURE ack64_cycles %0d", ack64);
     $display("FIGURE load_start_ns %0d", longint'(load_start));
     $display("FIGURE load_end_ns %0d", longint'(load_end));
