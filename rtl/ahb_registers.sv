@@ -329,10 +329,11 @@ module ahb_registers #(
       req <= 1'b0;
     end else begin
       fabric_state <= fabric_state_next;
-      // From the edge that first samples hresetn low the bus sees a ready, OKAY slave
+      // From the edge that first samples hresetn low the bus sees a ready, OKAY slave, and no
+      // request is raised there, because hwdata then comes from a master in reset.
       hreadyout <= hreadyout_next | ~hresetn;
       hresp <= hresp_next & hresetn;
-      req <= req_next;
+      req <= req_next & hresetn;
     end
   end
 
@@ -358,7 +359,7 @@ module ahb_registers #(
 
   clock_gate u_request_gate (
     .clk       (hclk),
-    .enable    (raise),
+    .enable    (raise & hresetn),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
   );
