@@ -423,6 +423,7 @@ module ahb_registers #(
   logic write_strobe;
   logic rtt_field;
   logic clear_write;
+  logic clear_refused;
   logic clear_accept;
   logic busy;
   logic [5:0] last_conn;
@@ -431,7 +432,8 @@ module ahb_registers #(
   assign write_strobe = execute & command_write;
   assign rtt_field = (command_index >= INDEX_SMOOTHED_RTT) & (command_index <= INDEX_RTT_VALID);
   assign clear_write = write_strobe & (command_index == INDEX_CLEAR);
-  assign clear_accept = clear_write & ~busy;
+  assign clear_refused = busy | ({1'b0, command_data[5:0]} >= 7'(CONNECTIONS));
+  assign clear_accept = clear_write & ~clear_refused;
 
   // Configuration
   logic        max_ack_delay_clk;
@@ -690,7 +692,7 @@ module ahb_registers #(
   );
 
   always_ff @(posedge response_source_clk) begin
-    core_response_error <= clear_write & busy;
+    core_response_error <= clear_write & clear_refused;
     core_response_data <= execute ? register_value : rtt_value;
   end
 

@@ -91,6 +91,43 @@ task automatic torn_clear(int busy_conn, int idle_conn, int data_edge);
   step(100);
 endtask
 
+// CLEAR of a number at or above CONNECTIONS: ERROR, CLEAR_STATUS unchanged and nothing released,
+// while connection c holds records and has descriptors queued
+task automatic clear_out_of_range(int c);
+  logic [31:0] previous;
+  logic [31:0] after;
+  longint low;
+  int numbers[$];
+
+  rbd_percent = 0;
+  low = builder_next[c];
+  send_records(c, 10, 1);
+  wait_units(4);
+  ack_span(c, low + 4, low + 9, 0);
+  settle(40);
+
+  numbers = '{32, 37, 63};
+  foreach (numbers[i]) begin
+    if (numbers[i] < connections)
+      continue;
+    reg_read(12'h024, previous);
+    ahb_expect(12'h020, 1, 32'(numbers[i]), 1, $sformatf("CLEAR of connection %0d", numbers[i]));
+    reg_read(12'h024, after);
+    if (after != previous)
+      fail($sformatf("CLEAR_STATUS %08h after a CLEAR of connection %0d, was %08h", after, numbers[i], previous));
+    repeat (200) begin
+      if (!after[0])
+        break;
+      reg_read(12'h024, after);
+    end
+    step(400);
+  end
+
+  // the last connection is still in range
+  clear_quiet(connections - 1);
+  rbd_percent = 100;
+endtask
+
 task automatic run_faults_fabric();
   torn_register_writes();
   directed_setup();
@@ -98,6 +135,7 @@ task automatic run_faults_fabric();
   send_records(5, 8, 1);
   for (int data_edge = 1; data_edge <= 4; data_edge++)
     torn_clear(5, 9, data_edge);
+  clear_out_of_range(5);
 
   run_cases_rtt();
   drain(20000);
