@@ -43,7 +43,7 @@ endtask
 task automatic torn_register_writes();
   logic [31:0] value;
 
-  // the report's input: MAX_ACK_DELAY at its default, the reset at the first data-phase edge
+  // MAX_ACK_DELAY at its default, the reset at the first data-phase edge
   register_after_torn_write(12'h010, 32'h00FF_FFFF, 32'h0012_3456, 32'h00AB_CDEF, 1);
   register_after_torn_write(12'h018, 32'hFFFF_FFFF, 32'h0000_4321, 32'hFFFF_0000, 1);
   register_after_torn_write(12'h030, 32'h0000_003F, 32'd3, 32'd37, 1);
