@@ -329,10 +329,11 @@ module ahb_registers #(
       req <= 1'b0;
     end else begin
       fabric_state <= fabric_state_next;
-      // From the edge that first samples hresetn low the bus sees a ready, OKAY slave
+      // From the edge that first samples hresetn low the bus sees a ready, OKAY slave, and no
+      // request is raised there, because hwdata then comes from a master in reset.
       hreadyout <= hreadyout_next | ~hresetn;
       hresp <= hresp_next & hresetn;
-      req <= req_next;
+      req <= req_next & hresetn;
     end
   end
 
@@ -358,7 +359,7 @@ module ahb_registers #(
 
   clock_gate u_request_gate (
     .clk       (hclk),
-    .enable    (raise),
+    .enable    (raise & hresetn),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
   );
@@ -422,6 +423,7 @@ module ahb_registers #(
   logic write_strobe;
   logic rtt_field;
   logic clear_write;
+  logic clear_refused;
   logic clear_accept;
   logic busy;
   logic [5:0] last_conn;
@@ -430,7 +432,8 @@ module ahb_registers #(
   assign write_strobe = execute & command_write;
   assign rtt_field = (command_index >= INDEX_SMOOTHED_RTT) & (command_index <= INDEX_RTT_VALID);
   assign clear_write = write_strobe & (command_index == INDEX_CLEAR);
-  assign clear_accept = clear_write & ~busy;
+  assign clear_refused = busy | ({1'b0, command_data[5:0]} >= 7'(CONNECTIONS));
+  assign clear_accept = clear_write & ~clear_refused;
 
   // Configuration
   logic        max_ack_delay_clk;
@@ -689,7 +692,7 @@ module ahb_registers #(
   );
 
   always_ff @(posedge response_source_clk) begin
-    core_response_error <= clear_write & busy;
+    core_response_error <= clear_write & clear_refused;
     core_response_data <= execute ? register_value : rtt_value;
   end
 
