@@ -272,7 +272,7 @@ address           name                   access  reset       fields
 0x014             GRANULARITY            RW      112500      [31:0] timer granularity (1 ms)
 0x018             INITIAL_RTT            RW      37462500    [31:0] RTT before the first sample (333 ms)
 0x020             CLEAR                  WO      none        [5:0] connection to clear (reads 0)
-0x024             CLEAR_STATUS           RO      0           [0] busy, [13:8] last connection written to CLEAR
+0x024             CLEAR_STATUS           RO      0           [0] busy, [13:8] last connection accepted by CLEAR
 0x030             RTT_SELECT             RW      0           [5:0] connection shown at 0x034 to 0x044
 0x034             SMOOTHED_RTT           RO      0           [31:0] smoothed RTT of the selected connection
 0x038             RTT_VARIANCE           RO      0           [31:0] its RTT variance

@@ -63,7 +63,9 @@ sign-off set.
 
 Both resets are synchronous and active low, ``core_rst_n`` on the core clock
 and ``hresetn`` on the fabric clock. Each is registered at its port like any
-other input, so the rest of the domain sees it one edge late.
+other input, so the rest of the domain sees it one edge late. The ready and
+valid outputs and the fabric side's crossing request act on the pin itself, as
+the next section describes.
 
 Reset timing at the ports
 -------------------------
@@ -81,8 +83,10 @@ complete at edge q+1. The testbench tests an access at exactly that edge.
 While the core is in reset, ``rec_ready``, ``ack_ready``, ``rbd_valid``,
 ``rel_valid`` and ``cc_valid`` are 0. On the fabric side ``hreadyout`` and
 ``hresp`` are set from the ``hresetn`` pin in the same way, so while the fabric
-side is in reset ``hreadyout`` is 1 and ``hresp`` is 0. The AHB-Lite master,
-which shares that reset, makes no transfer then.
+side is in reset ``hreadyout`` is 1 and ``hresp`` is 0. The crossing's request
+is also held low from the pin, so a core-register access whose data phase
+meets edge r never reaches the core. The AHB-Lite master, which shares that
+reset, makes no transfer then.
 
 A core reset alone
 ------------------
@@ -135,8 +139,8 @@ Minimum reset lengths
        the reset.
    * - ``hresetn``
      - low for 4 ``hclk`` edges
-     - One edge is the port register and one clears the request flop. The two
-       remaining fabric periods (6.7 ns, six core edges) let the core's
+     - The request flop is cleared from the pin at the first edge. The
+       remaining fabric periods (10 ns, nine core edges) let the core's
        synchroniser see the request fall and lower its acknowledge, so the
        first access after the reset starts a clean handshake.
 
