@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 8
 # --record on the full run writes its figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-.PHONY: all bench function pto-order model early ci signoff
+.PHONY: all bench function pto-order ack1-write model early ci signoff
 
 all: place
 
@@ -23,6 +23,10 @@ pto-order: bench
 	@out=$$(build/signoff/bench/bench/obj/bench +verilator+seed+1 +test=pto_order +period_ns=1.111); \
 	echo "$$out" | grep "^BENCH"; \
 	echo "$$out" | grep -qx "BENCH PASS" && ! echo "$$out" | grep -q "BENCH FAIL"
+
+# RTT write of the measured one-range ACKs, from a probe inside the slice that the declared bench may not have
+ack1-write:
+	scripts/ack1_write.sh
 
 # Murphi models, outside CI
 model:
