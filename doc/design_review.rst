@@ -105,9 +105,10 @@ CI with the bench, and the mutant bar is not met yet.
      - serious
      - Status in registers, a whole range marked in one cycle, records
        written once and only read.
-     - ``+test=workload``, ``bench_ack1_cycles`` on short and 32-packet
-       ranges (10 cycles). The RTT write is not seen at the ports, and the
-       current RTL is late there (the specification, section ACK turnaround)
+     - ``+test=workload``, ``ack1_release_cycles`` on short and 32-packet
+       ranges (10 cycles), and ``bench_ack1_cycles`` as a bound on the RTT
+       write from the ports. The current RTL writes the RTT 18 edges after
+       the beat (the specification, section ACK turnaround)
    * - R9
      - A 64-packet ACK with 28 losses needs 56 accesses to one queue port in
        40 cycles, and the queue fills.

@@ -934,20 +934,27 @@ cycle   step
 
 Marking does not wait for the walk, so the schedule holds whatever the range
 covers. The largest's pointer leaves the read register with its send time and
-goes straight to the release FIFO. At the ports the testbench measures the
-cycles from the beat's transfer to the transfer of the largest's pointer on
-``rel_`` (``bench_ack1_cycles``, at most 10), with ``rel_ready`` high and the
-release FIFO empty. The RTT write is not visible at the ports.
+goes straight to the release FIFO.
 
-The current RTL does not yet follow this schedule, and it misses the RTT part
-of the requirement. It marks the record status in cycle 4 to 5, within the
-requirement, and puts the largest's pointer on ``rel_`` 10 edges after the
-beat, which meets ``bench_ack1_cycles``. Before the pipelining for 1,111 ps
-it wrote the connection-state word about 18 edges after the beat, so the RTT
-was updated late; that edge has not been measured on the pipelined RTL. To bring that
-write to cycle 8, the estimator has to read the connection state in cycle 1,
-the walker has to read the largest's record with priority in cycle 2, and the
-update has to run in the two stages above with its bypass.
+The current RTL does not follow this schedule, and it misses the RTT part of
+the requirement. It marks the record status in cycle 4 to 5 and puts the
+largest's pointer on ``rel_`` 10 edges after the beat's transfer, but it
+writes the connection-state word 18 edges after it, or 20 when a loss
+detector read holds the port. The walker delivers the largest's send time
+only at edge 9, and the estimator then reads the connection state, computes
+for five cycles and writes. To bring the write to cycle 8, the estimator has
+to read the connection state in cycle 1, the walker has to read the largest's
+record with priority in cycle 2, and the update has to run in the two stages
+above with its bypass.
+
+The write is not visible at the ports, so the testbench bounds it from above.
+It selects the ACK's connection in ``RTT_SELECT`` and reads an RTT register
+until the new value shows, and ``bench_ack1_cycles`` is the core edge of that
+response counted from the beat's transfer (37 to 41 in the workload run,
+about 19 edges after the write). The release of the largest's pointer, with
+``rel_ready`` high and the release FIFO empty, is printed as
+``ack1_release_cycles``. The exact edge of the write comes from ``make
+ack1-write``, which runs the workload with a probe inside the RTL.
 
 Releases and reports follow at two records a cycle. An ACK whose four ranges
 span 64 numbers touches at most 32 slots in the window, so 16 cycles of walking
