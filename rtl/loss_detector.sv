@@ -2,9 +2,10 @@
 // Every connection has a deadline register, a mode (off, time threshold, PTO, or PTO waiting to be
 // armed) and a PTO count. The time base is copied into four registers, each feeding sixteen
 // comparators, and the lowest-numbered expired connection is picked from registered flags in one
-// cycle. One engine serves, in this order, the re-evaluation after each ACK frame, expired deadlines
-// and PTO arming: it reads the connection's slot status, its RTT and up to three send times, declares
-// losses through the walker and writes the next deadline.
+// cycle. A connection waiting to be armed counts as expired once its PTO could be due, so that it is
+// armed ahead of any higher-numbered expiry. One engine serves, in turns, the re-evaluation after
+// each ACK frame, expired deadlines and PTO arming: it reads the connection's slot status, its RTT and
+// up to three send times, declares losses through the walker and writes the next deadline.
 module loss_detector
   import retx_pkg::*;
 #(
@@ -148,6 +149,20 @@ module loss_detector
     end
   end
 
+  // The shortest PTO any connection can have, GRANULARITY + MAX_ACK_DELAY with the PTO's saturation.
+  // A connection waiting to be armed holds its record time plus this lead as its deadline.
+  logic [32:0] lead_sum;
+  logic [31:0] arm_lead;
+  logic [31:0] arm_deadline;
+
+  assign lead_sum = {1'b0, granularity} + {1'b0, max_ack_delay};
+
+  always_ff @(posedge clk) begin
+    arm_lead <= (lead_sum >= 33'h0_4000_0000) ? 32'h4000_0000 : lead_sum[31:0];
+  end
+
+  assign arm_deadline = arm_time + arm_lead;
+
   // Evaluation FIFO
   localparam int EVALUATIONS = 8;
 
@@ -235,6 +250,7 @@ module loss_detector
   logic [31:0]   job_deadline;
   logic [31:0]   marked_since;
   logic          count_now;
+  logic          arm_instead;
 
   // Lowest-numbered expired and waiting-to-arm connections
   logic [CONNECTIONS-1:0] expired_pick;
@@ -309,6 +325,9 @@ module loss_detector
   assign expire_wanted = (state == ENGINE_IDLE) & (expired != '0);
   assign arm_wanted = (state == ENGINE_IDLE) & arm_ready & arm_waiting[conn_index(arm_next)];
 
+  logic settling;
+  logic commit_due;
+
   always_comb begin
     start_evaluate = 1'b0;
     start_expire = 1'b0;
@@ -330,6 +349,9 @@ module loss_detector
         start_arm = ~evaluate_wanted & ~expire_wanted & arm_wanted;
       end
     endcase
+    if (settling) begin
+      start_expire = 1'b0;
+    end
   end
 
   assign start = start_evaluate | start_expire | start_arm;
@@ -388,7 +410,9 @@ module loss_detector
   logic             delay_ready;
   logic [2:0][31:0] send_time;
 
-  assign lookup_request = (state == ENGINE_LOOKUP);
+  // An expiry of a connection still waiting to be armed arms it instead, without the row
+  assign arm_instead = (kind == JOB_EXPIRE) & (job_mode == MODE_ARM);
+  assign lookup_request = (state == ENGINE_LOOKUP) & ~arm_instead;
   assign lookup_conn = conn;
   // The RTT is asked for in the cycle the job starts, since its read is the longest wait of a job
   assign rtt_request = (state == ENGINE_IDLE) ? start : ~rtt_asked;
@@ -456,7 +480,9 @@ module loss_detector
           end
         end
         ENGINE_LOOKUP: begin
-          if (lookup_grant) begin
+          if (arm_instead) begin
+            state <= ENGINE_WAIT;
+          end else if (lookup_grant) begin
             state <= ENGINE_ROW;
           end
         end
@@ -519,6 +545,9 @@ module loss_detector
       retire_slots <= '0;
       marked_since <= '0;
     end else begin
+      if ((state == ENGINE_LOOKUP) & arm_instead) begin
+        kind <= JOB_ARM;
+      end
       if (marked_valid & (marked_conn == conn)) begin
         marked_since <= marked_since | marked_mask;
       end
@@ -693,6 +722,8 @@ module loss_detector
         end
         keep_pto <= oldest_valid & (oldest_slot != newest_slot);
         pto_from <= job_time;
+      end else if (kind == JOB_ARM) begin
+        pto_from <= job_deadline - arm_lead;
       end else begin
         keep_pto <= newest_valid & ~(candidate_valid[0] & (newest_slot == candidate_slot[0]))
                   & ~(candidate_valid[1] & (newest_slot == candidate_slot[1]));
@@ -705,7 +736,7 @@ module loss_detector
     if (state == ENGINE_DEADLINE) begin
       if (kind == JOB_ARM) begin
         new_mode <= MODE_PTO;
-        new_deadline <= job_deadline + pto;
+        new_deadline <= pto_from + pto;
       end else if (keep_loss) begin
         new_mode <= MODE_LOSS;
         new_deadline <= keep_send + decided_loss_delay;
@@ -789,6 +820,19 @@ module loss_detector
   assign commit_mode = ((new_mode == MODE_OFF) & job_armed_again) ? MODE_PTO : new_mode;
   assign commit_deadline = ((new_mode == MODE_OFF) & job_armed_again) ? job_time : new_deadline;
 
+  // A job holds off its own connection's expired flag up to its commit, so the flag of a deadline
+  // that it leaves due comes a cycle after the engine is free. No expiry starts in that cycle, or a
+  // higher-numbered connection could be served ahead of it.
+  assign commit_due = (new_mode == MODE_OFF) ? job_armed_again : ($signed(time_copy[0] - new_deadline) >= 32'sd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settling <= 1'b0;
+    end else begin
+      settling <= commit & commit_due;
+    end
+  end
+
   // Per-connection registers
   for (genvar c = 0; c < CONNECTIONS; c++) begin : g_conn
     logic arm_here;
@@ -842,7 +886,7 @@ module loss_detector
     // No reset on the deadline because it is only read in the time-threshold, PTO and arming modes
     always_ff @(posedge gated_clock) begin
       if (arm_here) begin
-        deadline_q <= arm_time;
+        deadline_q <= arm_deadline;
       end else if (commit_here) begin
         deadline_q <= commit_deadline;
       end
@@ -864,7 +908,8 @@ module loss_detector
     end
 
     // Registered expiry flag, the deadline compared modulo 2^32. A connection whose frame still waits
-    // for its evaluation keeps its old deadline until then, so that deadline does not count.
+    // for its evaluation keeps its old deadline until then, so that deadline does not count. One
+    // waiting to be armed is flagged from its record time plus the shortest PTO.
     logic reached;
     logic expired_q;
 
@@ -875,7 +920,7 @@ module loss_detector
       if (!rst_n) begin
         expired_q <= 1'b0;
       end else begin
-        expired_q <= ((mode[c] == MODE_LOSS) | (mode[c] == MODE_PTO)) & reached
+        expired_q <= (mode[c] != MODE_OFF) & reached
                     & ~(job_busy & job_here) & ~clearing_late[c] & ~evaluation_pending[c];
       end
     end

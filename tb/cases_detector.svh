@@ -1,6 +1,104 @@
 // detector cases
+
+// One ack-eliciting record on each of the chosen connections, handed in a few cycles apart in a
+// random order within one time unit, so that their PTO deadlines are equal. Nothing is acknowledged,
+// and the PTO losses must come lowest connection first on cc_ and on rbd_. With a backlog, one-beat
+// frames of connection `busy` keep the loss detector evaluating while the records come, so that short
+// deadlines pass before the connections are armed.
+task automatic equal_pto_deadlines(int chosen[$], int initial_rtt, int busy, int backlog);
+  int order[$];
+  int expected[$];
+  int descriptors[$];
+  longint expiries;
+  longint lost[$];
+  longint start;
+  int gap;
+
+  if (backlog > 0) begin
+    send_records(busy, backlog, 0);
+    wait_units(2);
+  end
+  configure(initial_rtt, 1, 0);
+  rbd_percent = 0;
+  order = chosen;
+  order.shuffle();
+  expected = chosen;
+  expected.sort();
+  foreach (expected[i])
+    lost.push_back(builder_next[expected[i]]);
+
+  // start right after a time unit begins, so that every record gets the same rec_time
+  start = now;
+  while (now == start)
+    step(1);
+  for (int i = backlog; i > 0; i--)
+    queue_beat(busy, 1, 1, builder_next[busy] - i, 0, 1, '{0, 0, 0, 0}, '{0, 0, 0, 0}, 0);
+  gap = 1;
+  foreach (order[i]) begin
+    directed_records.push_back('{rec: make_record(order[i], builder_next[order[i]]++, 1), not_before: cycle + gap,
+                                 rebuilt: 0});
+    gap += pick(1, 6 / order.size());
+  end
+  while (directed_records.size() > 0 || offering)
+    step(1);
+  foreach (expected[i])
+    if (model.record_at(expected[i], lost[i]).send_time != model.record_at(expected[0], lost[0]).send_time)
+      fail("bench: records of the equal-deadline case crossed a time unit");
+
+  loss_order.delete();
+  loss_watch = 1;
+  expiries = model.counters.pto_expiries;
+  for (int i = 0; i < 8 * 600 && model.counters.pto_expiries < expiries + chosen.size(); i++)
+    step(1);
+  loss_watch = 0;
+  if (model.counters.pto_expiries != expiries + chosen.size())
+    fail($sformatf("%0d PTO expiries on connections %s, expected %0d", model.counters.pto_expiries - expiries,
+                   list_text(order), chosen.size()));
+  if (loss_order != expected)
+    fail($sformatf("equal PTO deadlines of connections %s, handed in as %s (INITIAL_RTT %0d, %0d frames ahead): losses came as %s",
+                   list_text(expected), list_text(order), initial_rtt, backlog, list_text(loss_order)));
+
+  // the descriptors, taken under the usual configuration so that the rebuilt packets wait for their ACK
+  configure(40, 4, 8);
+  descriptor_log.delete();
+  descriptor_log_on = 1;
+  rbd_percent = 100;
+  for (int i = 0; i < 3000 && descriptor_log.size() < chosen.size(); i++)
+    step(1);
+  descriptor_log_on = 0;
+  foreach (descriptor_log[i])
+    descriptors.push_back(descriptor_log[i].conn);
+  if (descriptors != expected)
+    fail($sformatf("equal PTO deadlines of connections %s, handed in as %s (INITIAL_RTT %0d, %0d frames ahead): descriptors came as %s",
+                   list_text(expected), list_text(order), initial_rtt, backlog, list_text(descriptors)));
+  for (int i = 0; i < 3000 && (handshakes.size() != 0 || rebuilt_ready.size() != 0 || offering); i++)
+    step(1);
+  wait_units(4);
+  foreach (expected[i])
+    ack_span(expected[i], lost[i], builder_next[expected[i]] - 1, 0);
+  settle(50);
+endtask
+
 task automatic run_faults_detector();
+  int fresh[$];
+
   directed_setup();
+
+  // Equal PTO deadlines, each round on connections without an RTT sample. Only connection 31 keeps
+  // the detector busy, with ACK-only records that give no sample.
+  for (int c = 0; c < connections - 1; c++)
+    if (!(c inside {1, 3, 4, 5, 10, 12}))
+      fresh.push_back(c);
+  fresh.shuffle();
+  equal_pto_deadlines('{4, 12}, pick(100, 150), connections - 1, 0);
+  for (int round = 0; round < 4; round++) begin
+    int chosen[$];
+    repeat (pick(2, 5))
+      chosen.push_back(fresh.pop_front());
+    equal_pto_deadlines(chosen, (chosen.size() > 3) ? 2 : pick(1, 2), connections - 1, pick(1, 2));
+  end
+  first_arming_order(10, 3, '{1, 5});
+
   run_cases_intake();
   drain(20000);
   check_byte_sums();
