@@ -830,11 +830,12 @@ module range_walker
     assign frame_here = ack_grant & stage4_last & (stage4_conn == 6'(c));
     assign evaluated_here = detector_mark_grant & detector_mark_evaluation & (detector_mark_conn == 6'(c));
     assign outstanding_next = outstanding + {3'd0, frame_here} - {3'd0, evaluated_here & (outstanding != 4'd0)};
-    assign evaluation_pending[c] = (outstanding != 4'd0) | (queued_frames != 8'd0);
 
     // Frames from their first beat on the port to their last beat leaving stage 4, up to the ACK
-    // buffer's depth. With them, a deadline that a frame already replaced does not expire.
+    // buffer's depth. With them, a deadline that a frame already replaced does not expire. The first
+    // beat counts a cycle after its transfer, so it holds the deadline off directly in that cycle.
     assign frame_arrived = arrive_valid & (arrive_conn == 6'(c));
+    assign evaluation_pending[c] = (outstanding != 4'd0) | (queued_frames != 8'd0) | frame_arrived;
     assign frame_passed = stage4_valid & stage4_last & stage4_done & (stage4_conn == 6'(c)) & (queued_frames != 8'd0);
 
     always_ff @(posedge owed_clock) begin

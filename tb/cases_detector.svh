@@ -79,15 +79,78 @@ task automatic equal_pto_deadlines(int chosen[$], int initial_rtt, int busy, int
   settle(50);
 endtask
 
+// A five-beat frame of connection c whose first beat transfers `offset` edges after the edge at which
+// the time base reaches c's PTO deadline. The deadline was armed by the one ack-eliciting record, just
+// below the frame's largest and past its loss delay, so the frame's evaluation must declare it lost by
+// the time threshold and PTO_EXPIRIES must not move. From the edge after the first beat the frame
+// holds the deadline off, and an expiry can only start from a flag registered before that edge, two
+// edges after the time base reached the deadline. For a first beat up to one edge after that, the
+// model is told that the deadline is not due before the frame, so that the bench sends it.
+task automatic frame_at_pto_deadline(int c, int offset);
+  longint base;
+  longint deadline;
+  longint reached;
+  longint expiries;
+  longint rebuilt;
+
+  // an RTT of two units, so that the loss delay is GRANULARITY (4 units)
+  send_records(c, 1, 1);
+  wait_units(2);
+  ack_span(c, builder_next[c] - 1, builder_next[c] - 1, 0);
+  settle(20);
+
+  base = builder_next[c];
+  send_records(c, 8, 0);
+  send_records(c, 1, 1);
+  deadline = model.deadline_low[c];
+  while (now < deadline - 3)
+    step(1);
+  send_records(c, 1, 0);
+  while (now < deadline - 1)
+    step(1);
+
+  // the negedge at which the time base becomes the deadline, sampled at the edge after it
+  reached = cycle + 1;
+  while ((reached + 1) % 8 != 0)
+    reached++;
+  while (cycle < reached + offset - 1)
+    step(1);
+  if (offset >= 0)
+    model.deadline_low[c] = deadline + 1;
+  expiries = model.counters.pto_expiries;
+  queue_beat(c, 1, 0, base + 9, 0, 1, '{0, 0, 0, 0}, '{0, 0, 0, 0}, 0);
+  for (int i = 0; i < 3; i++)
+    queue_beat(c, 0, 0, base + 9, 0, 1, '{0, 0, 0, 0}, '{0, 0, 0, 0}, 0);
+  queue_beat(c, 0, 1, base + 9, 0, 1, '{0, 0, 0, 0}, '{0, 0, 0, 0}, 0);
+  wait_beats();
+  settle(40);
+  if (model.counters.pto_expiries != expiries)
+    fail($sformatf("bench: PTO expiry on conn %0d beside the frame at offset %0d", c, offset));
+  reg_expect(12'h09C, 32'(model.counters.pto_expiries), $sformatf("PTO_EXPIRIES after a frame %0d edges from the deadline", offset));
+
+  // acknowledge the rebuilt packet of the lost record
+  for (int i = 0; i < 3000 && (model.lost_list[c].size() != 0 || handshakes.size() != 0 ||
+                               rebuilt_ready.size() != 0 || offering); i++)
+    step(1);
+  rebuilt = builder_next[c] - 1;
+  wait_units(2);
+  ack_span(c, rebuilt, rebuilt, 0);
+  settle(20);
+endtask
+
 task automatic run_faults_detector();
   int fresh[$];
 
   directed_setup();
 
+  // a frame's hold-off of its connection's PTO expiry, the first beat swept around the deadline
+  for (int offset = -2; offset <= 1; offset++)
+    frame_at_pto_deadline(30, offset);
+
   // Equal PTO deadlines, each round on connections without an RTT sample. Only connection 31 keeps
   // the detector busy, with ACK-only records that give no sample.
   for (int c = 0; c < connections - 1; c++)
-    if (!(c inside {1, 3, 4, 5, 10, 12}))
+    if (!(c inside {1, 3, 4, 5, 10, 12, 15, 30}))
       fresh.push_back(c);
   fresh.shuffle();
   equal_pto_deadlines('{4, 12}, pick(100, 150), connections - 1, 0);
