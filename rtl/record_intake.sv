@@ -233,6 +233,7 @@ module record_intake
   logic [CONNECTIONS-1:0] stage2_select;
   logic [5:0]  stage2_span;
   logic [5:0]  stage2_queued;
+  logic        stage2_advanced;
   logic        stage2_pending;
   logic        stage2_forward;
   logic        stage2_clock;
@@ -240,7 +241,6 @@ module record_intake
   // Last commit, forwarded to a record of the same connection right behind it
   logic [61:0] last_next_pn;
   logic [5:0]  last_span;
-  logic [5:0]  last_queued;
 
   logic        commit;
   logic        accept;
@@ -257,6 +257,7 @@ module record_intake
 
   // Pending slots of every connection, read once for the record in stage 1
   logic [CONNECTIONS-1:0][31:0] pending_slots;
+  logic [CONNECTIONS-1:0]       advancing;
 
   always_comb begin
     for (int c = 0; c < CONNECTIONS; c++) begin
@@ -280,6 +281,7 @@ module record_intake
     stage2_select <= select_of(1'b1, stage1_conn);
     stage2_span <= span[stage1_index];
     stage2_queued <= queued[stage1_index];
+    stage2_advanced <= advancing[stage1_index];
     stage2_pending <= pending_slots[stage1_index][stage1_pn[4:0]];
     stage2_forward <= stage2_valid & (stage2_conn == stage1_conn);
   end
@@ -302,14 +304,14 @@ module record_intake
     .gated_clk(commit_clock)
   );
 
-  // Effective window, with the previous commit forwarded
+  // Effective window, with the previous commit forwarded. Both span copies were taken before the
+  // base moved a slot at the edge that loaded stage 2, which stage2_advanced records, so every use
+  // of the span takes that slot off. The queued count is read fresh, since a commit never changes it.
   logic [61:0] window_next_pn;
   logic [5:0]  window_span;
-  logic [5:0]  window_queued;
 
   assign window_next_pn = stage2_forward ? last_next_pn : stage2_next_pn;
   assign window_span = stage2_forward ? last_span : stage2_span;
-  assign window_queued = stage2_forward ? last_queued : stage2_queued;
 
   // Distance to the next number, valid only within +-255. The decision is made for both window
   // sources (forwarded and read) and chosen after, so that the forward flag does not fan out ahead
@@ -324,7 +326,8 @@ module record_intake
   function automatic window_check_t window_check(input logic [6:0] pn_low, input logic pending,
                                                  input logic [6:0] next_low, input logic high_equal,
                                                  input logic high_above, input logic high_below,
-                                                 input logic [5:0] span_count, input logic [5:0] queued_count);
+                                                 input logic [5:0] span_count, input logic advanced,
+                                                 input logic [5:0] queued_count);
     window_check_t     result;
     logic              near;
     logic signed [9:0] low_difference;
@@ -341,13 +344,14 @@ module record_intake
     if (high_below) begin
       difference = low_difference - 10'sd128;
     end
-    used_after = {1'b0, difference[5:0]} + 7'd1 + {1'b0, span_count} + {1'b0, queued_count};
+    used_after = {1'b0, difference[5:0]} + {6'd0, ~advanced} + {1'b0, span_count} + {1'b0, queued_count};
     ahead_ok = (difference >= 10'sd0) & (difference <= 10'sd31) & (used_after <= 7'd32);
     behind_ok = (difference < 10'sd0) & (difference >= -10'sd32) & ({4'd0, span_count} >= -difference) & pending;
     result.accept_new = near & ahead_ok;
     result.accept_behind = near & behind_ok;
     result.span_delta = result.accept_new ? (difference[5:0] + 6'd1) : 6'd0;
-    result.crosses = result.accept_new & ({1'b0, span_count} + {1'b0, queued_count} + {1'b0, result.span_delta} >= 7'd24);
+    result.crosses = result.accept_new
+                   & ({1'b0, span_count} + {1'b0, queued_count} + {1'b0, result.span_delta} + {6'd0, ~advanced} >= 7'd25);
     return result;
   endfunction
 
@@ -358,10 +362,10 @@ module record_intake
 
   assign check_read = window_check(stage2_pn[6:0], stage2_pending, stage2_next_pn[6:0], stage2_pn[61:7] == stage2_next_pn[61:7],
                                    stage2_high_minus == stage2_next_pn[61:7], stage2_high_plus == stage2_next_pn[61:7],
-                                   stage2_span, stage2_queued);
+                                   stage2_span, stage2_advanced, stage2_queued);
   assign check_forward = window_check(stage2_pn[6:0], stage2_pending, last_next_pn[6:0], stage2_pn[61:7] == last_next_pn[61:7],
                                       stage2_high_minus == last_next_pn[61:7], stage2_high_plus == last_next_pn[61:7],
-                                      last_span, last_queued);
+                                      last_span, stage2_advanced, stage2_queued);
   assign check = stage2_forward ? check_forward : check_read;
   assign conn_blocked = ~stage2_in_range | (clearing & (clearing_conn == stage2_conn));
   assign accept_new = check.accept_new;
@@ -378,8 +382,7 @@ module record_intake
   always_ff @(posedge commit_clock) begin
     if (stage2_valid) begin
       last_next_pn <= accept_new ? pn_plus_one : window_next_pn;
-      last_span <= window_span + span_delta;
-      last_queued <= window_queued;
+      last_span <= window_span + span_delta - {5'd0, stage2_advanced};
     end
   end
 
@@ -786,6 +789,7 @@ module record_intake
     assign occupied = in_flight_q | held_q | aux_q;
     assign base_slot = next_pn_q[4:0] - span_q[4:0];
     assign advance = (span_q != 6'd0) & ~occupied[base_slot];
+    assign advancing[c] = advance;
 
     assign span_next = span_q + (commit_here ? span_delta : 6'd0) + {5'd0, number_here} - {5'd0, advance};
     assign queued_next = queued_q + (free_here ? {4'd0, enqueue_count} : 6'd0) - {5'd0, number_here} - {5'd0, discard_here};
