@@ -718,6 +718,11 @@ The loss detector has one engine, which serves three kinds of job: the
 evaluation at the end of every accepted frame, an expired deadline, and the
 arming of a connection that had no deadline. The kinds take turns, the kind
 served last going to the back, so no kind waits behind a stream of another.
+Arming goes round the connections from the last one armed. A connection that
+waits for its arming counts as expired from its record time plus GRANULARITY
+plus MAX_ACK_DELAY, the shortest PTO that it can have, and its expiry job then
+arms it, so deadlines due together are served lowest-numbered first even when
+arming lags.
 A job takes at least 10 core cycles, and longer when it has to wait for the
 connection lookup, a bank, the connection-state SRAM or the walker, each of
 which serves other requests ahead of the detector (see Port claims). A
