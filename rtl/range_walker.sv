@@ -3,11 +3,11 @@
 // frame's largest acknowledged, and marks every in-flight slot it covers (and, at the last beat, every
 // slot under the packet threshold) in one masked write four cycles after it leaves the buffer. Every
 // mark, from the ACK path, the loss detector, the clear or the housekeeping engine, pushes a job that
-// the walker reads two records a cycle, the largest first, releasing pointers, queueing rebuild
-// descriptors, summing bytes and freeing slots. A lost record enters the rebuild queue only from its
-// connection's base, and the walker never waits for the queue: a record that cannot go is left
-// waiting, and the housekeeping engine queues it later from the base, retiring an ACK-only record
-// that holds the base.
+// the walker reads up to two records a cycle, the largest first and then in ascending order,
+// releasing pointers, queueing rebuild descriptors, summing bytes and freeing slots. A lost record
+// enters the rebuild queue only from its connection's base, and the walker never waits for the
+// queue: a record that cannot go is left waiting, and the housekeeping engine queues it later from
+// the base, retiring an ACK-only record that holds the base.
 module range_walker
   import retx_pkg::*;
 #(
@@ -1019,15 +1019,20 @@ module range_walker
   logic [31:0] remaining;
   logic        launch_ok;
   logic [31:0] lane_mask;
-  logic [31:0] even_pick;
-  logic [31:0] odd_pick;
-  logic [1:0]  lane_has;
-  logic [1:0]  lane_can;
+  logic [31:0] oldest_pick;
+  logic [31:0] first_pick;
+  logic [31:0] second_pick;
+  logic        largest_now;
+  logic        first_hazard;
+  logic        second_hazard;
+  logic        first_take;
+  logic        second_take;
+  logic        odd_first;
+  logic [4:0]  first_age;
+  logic [4:0]  second_age;
   logic [1:0]  lane_take;
-  logic        odd_older;
   logic [1:0][4:0] lane_pick_age;
   logic [1:0][4:0] lane_pick_slot;
-  logic [1:0]  lane_hazard;
   logic [31:0] remaining_next;
   logic        job_finish;
   logic        job_clock;
@@ -1035,9 +1040,10 @@ module range_walker
   assign launch_ok = push_room & report_room & sample_room;
   assign lane_mask = job.base[0] ? 32'hAAAA_AAAA : 32'h5555_5555;
 
-  // The largest's place by age is loaded with the job, so that no subtraction sits in front of the
-  // lane picks
+  // The largest's place by age, and the ages of the other bank parity, are loaded with the job, so
+  // that no subtraction sits in front of the picks
   logic [31:0] job_largest_by_age;
+  logic [31:0] job_largest_other;
 
   // Slots of the job's connection still waiting in the write pool, by age
   logic [31:0] pool_slots;
@@ -1054,47 +1060,41 @@ module range_walker
 
   assign pool_by_age = to_age(pool_slots, job.base);
 
+  // Reads in age order: the oldest place left and the one just above it, which always lies in the
+  // other bank parity. An ACK job reads its largest first, beside the oldest place when that lies in
+  // the other parity. A second read waits for the first, so no lost record is read before an older one.
   always_comb begin
-    even_pick = lowest_one(remaining & lane_mask);
-    odd_pick = lowest_one(remaining & ~lane_mask);
-    if (job.largest_first & ((remaining & job_largest_by_age) != 32'd0)) begin
-      if (job.largest_slot[0]) begin
-        odd_pick = job_largest_by_age;
-      end else begin
-        even_pick = job_largest_by_age;
-      end
-    end
-    lane_pick_age[0] = encode(even_pick);
-    lane_pick_age[1] = encode(odd_pick);
-    lane_has[0] = (even_pick != 32'd0);
-    lane_has[1] = (odd_pick != 32'd0);
-    odd_older = (lane_pick_age[1] < lane_pick_age[0]);
+    oldest_pick = lowest_one(remaining);
+    largest_now = job.largest_first & ((remaining & job_largest_by_age) != 32'd0);
+    first_pick = largest_now ? job_largest_by_age : oldest_pick;
+    second_pick = largest_now ? (oldest_pick & job_largest_other) : ((oldest_pick << 1) & remaining);
+    first_hazard = ((first_pick & pool_by_age) != 32'd0);
+    second_hazard = ((second_pick & pool_by_age) != 32'd0);
+    first_take = job_active & launch_ok & (remaining != 32'd0) & ~first_hazard;
+    second_take = first_take & (second_pick != 32'd0) & ~second_hazard & ~refuse_valid;
+    remaining_next = remaining & ~(first_take ? first_pick : '0) & ~(second_take ? second_pick : '0);
+  end
+
+  // Lanes by bank parity, lane 0 on even slots
+  assign odd_first = ((first_pick & ~lane_mask) != 32'd0);
+  assign first_age = encode(first_pick);
+  assign second_age = encode(second_pick);
+  assign lane_take[0] = odd_first ? second_take : first_take;
+  assign lane_take[1] = odd_first ? first_take : second_take;
+  assign lane_pick_age[0] = odd_first ? second_age : first_age;
+  assign lane_pick_age[1] = odd_first ? first_age : second_age;
+
+  always_comb begin
     for (int l = 0; l < 2; l++) begin
       lane_pick_slot[l] = lane_pick_age[l] + job.base;
     end
-    lane_hazard[0] = ((even_pick & pool_by_age) != 32'd0);
-    lane_hazard[1] = ((odd_pick & pool_by_age) != 32'd0);
-    lane_can[0] = lane_has[0] & ~lane_hazard[0];
-    lane_can[1] = lane_has[1] & ~lane_hazard[1] & ~refuse_valid;
-    // The younger lane never overtakes an older read that has to wait
-    lane_take[0] = job_active & launch_ok & lane_can[0] & (~odd_older | ~lane_has[1] | lane_can[1]);
-    lane_take[1] = job_active & launch_ok & lane_can[1] & (odd_older | ~lane_has[0] | lane_can[0]);
-    remaining_next = remaining & ~(lane_take[0] ? even_pick : '0) & ~(lane_take[1] ? odd_pick : '0);
   end
 
-  // The job ends when each lane has at most its one pick left and takes it. This is the same as
-  // remaining_next being empty, without waiting for it.
-  logic [31:0] even_rest;
-  logic [31:0] odd_rest;
-  logic        even_single;
-  logic        odd_single;
-
-  assign even_rest = remaining & lane_mask;
-  assign odd_rest = remaining & ~lane_mask;
-  assign even_single = ((even_rest & (or_up(even_rest) << 1)) == 32'd0);
-  assign odd_single = ((odd_rest & (or_up(odd_rest) << 1)) == 32'd0);
-  assign job_finish = job_active & launch_ok & ((even_rest == 32'd0) | (even_single & lane_take[0]))
-                    & ((odd_rest == 32'd0) | (odd_single & lane_take[1]));
+  // The job ends when its last one or two places are taken. This is the same as remaining_next
+  // being empty, without waiting for it.
+  assign job_finish = job_active & launch_ok & ((remaining == 32'd0)
+                    | (first_take & ((remaining & ~first_pick) == 32'd0))
+                    | (second_take & ((remaining & ~first_pick & ~second_pick) == 32'd0)));
 
   // A job meeting an empty queue and a free walker goes straight to the walker
   assign job_direct = job_granted & (job_count == 2'd0) & (~job_active | job_finish);
@@ -1146,10 +1146,13 @@ module range_walker
     if (job_pop) begin
       job <= job_entry[job_read];
       job_largest_by_age <= rotate_up(32'd1, job_entry[job_read].largest_slot - job_entry[job_read].base);
+      job_largest_other <= (job_entry[job_read].largest_slot[0] ^ job_entry[job_read].base[0]) ? 32'h5555_5555
+                                                                                                : 32'hAAAA_AAAA;
     end else if (job_direct) begin
       job <= job_new;
       // Only an ACK job reads its largest first, so the stage 4 fields serve every direct job
       job_largest_by_age <= rotate_up(32'd1, stage4_sample_slot - stage4_base);
+      job_largest_other <= (stage4_sample_slot[0] ^ stage4_base[0]) ? 32'h5555_5555 : 32'hAAAA_AAAA;
     end
   end
 
@@ -1168,7 +1171,7 @@ module range_walker
     logic [1:0][4:0] slot;
     logic [1:0][4:0] age;
     logic [1:0]  at_base;
-    logic        odd_older;
+    logic        odd_first;
     logic        start;
     logic        last;
     logic [5:0]  conn;
@@ -1202,7 +1205,7 @@ module range_walker
     tag_new.lane = lane_take;
     tag_new.slot = lane_pick_slot;
     tag_new.age = lane_pick_age;
-    tag_new.odd_older = odd_older;
+    tag_new.odd_first = odd_first;
     tag_new.start = job_fresh;
     for (int l = 0; l < 2; l++) begin
       tag_new.acked[l] = job.ack_mask[lane_pick_slot[l]];
@@ -1301,7 +1304,7 @@ module range_walker
     lost_bytes = '0;
     chain_broken_next = ~tag_second.start & chain_broken;
     for (int k = 0; k < 2; k++) begin
-      l = (k == 0) ? tag_second.odd_older : ~tag_second.odd_older;
+      l = (k == 0) ? tag_second.odd_first : ~tag_second.odd_first;
       if (data_lane[l]) begin
         if (data_clearing) begin
           release_lane[l] = 1'b1;
@@ -1390,7 +1393,7 @@ module range_walker
   // Rebuild descriptors, the older first when both lanes queue
   logic descriptor_swap;
 
-  assign descriptor_swap = tag_second.odd_older & (queue_lane == 2'b11);
+  assign descriptor_swap = tag_second.odd_first & (queue_lane == 2'b11);
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -1403,18 +1406,20 @@ module range_walker
     end
   end
 
-  // Pointer releases: walker lanes, then a refusal, then a dropped descriptor
+  // Pointer releases: walker lanes in read order, then a refusal, then a dropped descriptor
   logic [47:0] release_pack;
   logic [1:0]  release_valid;
 
   // Each source takes lane 0 if it is still empty, else lane 1. The lanes are written with fixed
   // selects, because Yosys reads a part-select indexed by a count kept in this block as lane 0 only.
   always_comb begin
+    logic l;
     release_pack = '0;
     release_valid = '0;
     refuse_pop = 1'b0;
     discard_grant = 1'b0;
-    for (int l = 0; l < 2; l++) begin
+    for (int k = 0; k < 2; k++) begin
+      l = (k == 0) ? tag_second.odd_first : ~tag_second.odd_first;
       if (release_lane[l] & release_valid[0]) begin
         release_pack[47:24] = lane_fields[l].buffer;
         release_valid[1] = 1'b1;
