@@ -1705,8 +1705,8 @@ module range_walker
   end
 
   // The looked-up row is registered and turned by age first, because the decision below is too
-  // deep to follow the shared lookup in one cycle. A wait or a free that the walker writes in that
-  // extra cycle is not in the row, so it is carried beside it.
+  // deep to follow the shared lookup in one cycle. A wait or a free that the walker writes at the
+  // grant edge or in that extra cycle is not in the row, so it is carried beside it.
   logic [4:0]  row_base;
   logic [31:0] row_waiting;
   logic [31:0] row_retire;
@@ -1728,13 +1728,22 @@ module range_walker
   assign lookup_waiting_by_age = to_age(lookup_waiting, lookup_base);
 
   logic row_clock;
+  logic grant_waited;
+  logic grant_freed;
 
   clock_gate u_row_gate (
     .clk      (clk),
-    .enable   ((house_state == HOUSE_ROW) | ~rst_n),
+    .enable   ((house_state == HOUSE_LOOKUP) | (house_state == HOUSE_ROW) | ~rst_n),
     .scan_en  (scan_en),
     .gated_clk(row_clock)
   );
+
+  always_ff @(posedge row_clock) begin
+    if (house_state == HOUSE_LOOKUP) begin
+      grant_waited <= free_wait & (free_conn == house_conn);
+      grant_freed <= free_valid;
+    end
+  end
 
   always_ff @(posedge row_clock) begin
     if (house_state == HOUSE_ROW) begin
@@ -1746,8 +1755,8 @@ module range_walker
       row_first_by_age <= lowest_one(lookup_occupied_by_age);
       row_span <= lookup_span;
       row_queued <= lookup_queued;
-      row_freed <= free_valid;
-      row_waited <= free_wait & (free_conn == house_conn);
+      row_freed <= grant_freed | free_valid;
+      row_waited <= grant_waited | (free_wait & (free_conn == house_conn));
     end
   end
 

@@ -34,6 +34,15 @@ function automatic int walker_release_count(logic [23:0] buffer);
   return count;
 endfunction
 
+// Records of c handed in `gap` cycles apart, waiting until the last has transferred
+task automatic walker_send_paced(int c, int count, bit eliciting, int gap);
+  for (int i = 0; i < count; i++)
+    directed_records.push_back('{rec: make_record(c, builder_next[c]++, eliciting), not_before: cycle + gap * i,
+                                 rebuilt: 0});
+  while (directed_records.size() > 0 || offering)
+    step(1);
+endtask
+
 // The descriptors of c seen on rbd_ must carry exactly `expected`, in that order
 task automatic walker_expect_descriptors(int c, logic [23:0] expected[$], int limit, string what);
   logic [23:0] seen[$];
@@ -57,6 +66,33 @@ task automatic walker_expect_descriptors(int c, logic [23:0] expected[$], int li
                      what, i, c, seen[i], expected[i]));
       return;
     end
+endtask
+
+// A lost record left waiting while the requeue takes an older run of its connection. The frame's
+// first beat acknowledges 37, 29 to 32 and 23 to 24, its second beat 21, so the packet threshold
+// loses 25 to 28, 33 and 34 while 35 and 36 stay in flight. The caller sets a long granularity,
+// which keeps the time threshold away from 35 and 36, whose loss would visit the connection again.
+task automatic walker_wait_in_grant(int c, int pause);
+  logic [23:0] expected[$];
+  longint lost[$];
+  send_records(c, 24, 1);
+  wait_units(4);
+  ack_span(c, 0, 23, 0);
+  settle(40);
+  walker_send_paced(c, 14, 1, 2);
+  step(pause);
+  lost = '{25, 26, 27, 28, 33, 34};
+  foreach (lost[i])
+    expected.push_back(model.record_at(c, lost[i]).buffer);
+  walker_watch_start();
+  queue_beat(c, 1, 0, 37, 0, 3, '{0, 3, 3, 0}, '{0, 3, 1, 0}, 0);
+  queue_beat(c, 0, 1, 37, 0, 1, '{0, 0, 0, 0}, '{0, 0, 0, 0}, 0);
+  wait_beats();
+  walker_expect_descriptors(c, expected, 600, $sformatf("wait in the requeue's lookup (pause %0d)", pause));
+  walker_watch = 0;
+  settle(40);
+  ack_span(c, 35, 36, 0);
+  settle(40);
 endtask
 
 // Records 0 to `top` of a fresh connection and one frame over them; `lost` are left out of its
@@ -112,6 +148,16 @@ task automatic run_faults_walker();
   walker_frame_order(0, 12, '{0, 1, 0, 0}, '{6, 3, 0, 0}, 2, '{4, 5}, "frame over 0 to 12");
   walker_frame_order(1, 18, '{0, 0, 0, 0}, '{18, 0, 0, 0}, 1, '{}, "frame over 0 to 18");
 
+  drain(20000);
+
+  // A wait written while the requeue looks its connection up. The configuration changes only
+  // with every connection drained, so that no deadline armed before the change is left.
+  configure(40, 4000, 8);
+  for (int pause = 6; pause <= 14; pause += 2)
+    walker_wait_in_grant(2 + (pause - 6) / 2, pause);
+  drain(20000);
+
+  directed_setup();
   drain(20000);
   check_byte_sums();
   check_counters();
