@@ -902,8 +902,10 @@ module range_walker
   logic        detector_blocked;
   logic        house_blocked;
 
+  logic        house_overtaken;
+
   assign detector_blocked = clearing & (clearing_conn == detector_mark_conn);
-  assign house_blocked = clearing & (clearing_conn == house_mark_conn);
+  assign house_blocked = (clearing & (clearing_conn == house_mark_conn)) | house_overtaken;
 
   always_comb begin
     ack_grant = 1'b0;
@@ -1825,6 +1827,30 @@ module range_walker
       retire_conn <= house_index;
     end
   end
+
+  // Marks of the connection from the grant edge of the lookup on are not in the row either. When
+  // one takes a slot of the decided mark (say an ACK of the ACK-only record about to be retired), we
+  // drop the whole mark so that no slot is marked twice. The connection comes up again if it still
+  // needs the retire.
+  logic [31:0] house_marked;
+  logic        marked_clock;
+
+  clock_gate u_marked_gate (
+    .clk      (clk),
+    .enable   ((house_state != HOUSE_IDLE) | ~rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(marked_clock)
+  );
+
+  always_ff @(posedge marked_clock) begin
+    if (house_state == HOUSE_LOOKUP) begin
+      house_marked <= (mark_commit & (mark_commit_conn == house_conn)) ? mark_commit_mask : '0;
+    end else if (mark_commit & (mark_commit_conn == house_conn)) begin
+      house_marked <= house_marked | mark_commit_mask;
+    end
+  end
+
+  assign house_overtaken = (((house_lost_mask | house_retire_mask) & house_marked) != 32'd0);
 
   logic house_clock;
 

@@ -95,6 +95,49 @@ task automatic walker_wait_in_grant(int c, int pause);
   settle(40);
 endtask
 
+// An ACK-only record p at the base, then p+1 to p+22 two cycles apart and a frame over p to p+5
+// six cycles later. Record p+23 brings used to 24 `offset` cycles after the beat, so the quiet
+// retire of p meets the frame's mark. Either may take p, once.
+task automatic walker_retire_beside_mark(int c, int offset);
+  longint p;
+  logic [23:0] buffer;
+  logic [31:0] acked;
+  longint acked_before;
+  p = builder_next[c];
+  send_records(c, 1, 0);
+  buffer = model.record_at(c, p).buffer;
+  walker_send_paced(c, 22, 1, 2);
+  walker_watch_start();
+  acked_before = model.counters.packets_acked;
+  if (offset < 0) begin
+    step(6 + offset);
+    send_records(c, 1, 1);
+    step(-offset - 1);
+    queue_beat(c, 1, 1, p + 5, 0, 1, '{0, 0, 0, 0}, '{5, 0, 0, 0}, 0);
+    wait_beats();
+  end else begin
+    step(5);
+    queue_beat(c, 1, 1, p + 5, 0, 1, '{0, 0, 0, 0}, '{5, 0, 0, 0}, 0);
+    wait_beats();
+    step(offset);
+    send_records(c, 1, 1);
+  end
+  settle(40);
+  walker_watch = 0;
+  if (walker_release_count(buffer) != 1)
+    fail($sformatf("retire beside a mark (offset %0d): pointer %06h of conn %0d pn %0d released %0d times", offset,
+                   buffer, c, p, walker_release_count(buffer)));
+  ack_span(c, p + 6, p + 23, 0);
+  settle(40);
+
+  // The order is free, so PACKETS_ACKED counts p or not
+  reg_read(12'h090, acked);
+  if (longint'(acked) == model.counters.packets_acked + 1 && model.counters.packets_acked - acked_before == 23)
+    model.counters.packets_acked++;
+  else if (longint'(acked) == model.counters.packets_acked - 1 && model.counters.packets_acked - acked_before == 24)
+    model.counters.packets_acked--;
+endtask
+
 // Records 0 to `top` of a fresh connection and one frame over them; `lost` are left out of its
 // ranges and fall to the packet threshold. Every acknowledged pointer leaves once, the largest's
 // first and the others in ascending order, and the descriptors follow the lost numbers upward.
@@ -155,6 +198,12 @@ task automatic run_faults_walker();
   configure(40, 4000, 8);
   for (int pause = 6; pause <= 14; pause += 2)
     walker_wait_in_grant(2 + (pause - 6) / 2, pause);
+  drain(20000);
+
+  // quiet retire and ACK mark on one ACK-only record
+  configure(40, 400, 8);
+  for (int offset = -4; offset <= 27; offset++)
+    walker_retire_beside_mark(8 + (offset + 4) % 24, offset);
   drain(20000);
 
   directed_setup();
