@@ -1,5 +1,211 @@
 // walker cases
+
+// Pointers and descriptors as they transfer, for the order and single-release checks
+bit          walker_watch = 0;
+logic [23:0] walker_released[$];
+int          walker_descriptor_conn[$];
+logic [23:0] walker_descriptor_buffer[$];
+
+always @(posedge core_clk) begin
+  if (walker_watch) begin
+    if (rel_ready && rel_valid[0])
+      walker_released.push_back(rel_buffer[23:0]);
+    if (rel_ready && rel_valid[1])
+      walker_released.push_back(rel_buffer[47:24]);
+    if (rbd_valid && rbd_ready) begin
+      walker_descriptor_conn.push_back(int'(rbd_conn));
+      walker_descriptor_buffer.push_back(rbd_buffer);
+    end
+  end
+end
+
+task automatic walker_watch_start();
+  walker_released.delete();
+  walker_descriptor_conn.delete();
+  walker_descriptor_buffer.delete();
+  walker_watch = 1;
+endtask
+
+function automatic int walker_release_count(logic [23:0] buffer);
+  int count = 0;
+  foreach (walker_released[i])
+    if (walker_released[i] == buffer)
+      count++;
+  return count;
+endfunction
+
+// Records of c handed in `gap` cycles apart, waiting until the last has transferred
+task automatic walker_send_paced(int c, int count, bit eliciting, int gap);
+  for (int i = 0; i < count; i++)
+    directed_records.push_back('{rec: make_record(c, builder_next[c]++, eliciting), not_before: cycle + gap * i,
+                                 rebuilt: 0});
+  while (directed_records.size() > 0 || offering)
+    step(1);
+endtask
+
+// The descriptors of c seen on rbd_ must carry exactly `expected`, in that order
+task automatic walker_expect_descriptors(int c, logic [23:0] expected[$], int limit, string what);
+  logic [23:0] seen[$];
+  for (int i = 0; i < limit; i++) begin
+    seen.delete();
+    foreach (walker_descriptor_conn[j])
+      if (walker_descriptor_conn[j] == c)
+        seen.push_back(walker_descriptor_buffer[j]);
+    if (seen.size() >= expected.size())
+      break;
+    step(1);
+  end
+  if (seen.size() != expected.size()) begin
+    fail($sformatf("%s: conn %0d gave %0d of %0d descriptors in %0d cycles", what, c, seen.size(), expected.size(),
+                   limit));
+    return;
+  end
+  foreach (expected[i])
+    if (seen[i] != expected[i]) begin
+      fail($sformatf("%s: descriptor %0d of conn %0d carries buffer %06h, expected %06h (lost records in ascending order)",
+                     what, i, c, seen[i], expected[i]));
+      return;
+    end
+endtask
+
+// A lost record left waiting while the requeue takes an older run of its connection. The frame's
+// first beat acknowledges 37, 29 to 32 and 23 to 24, its second beat 21, so the packet threshold
+// loses 25 to 28, 33 and 34 while 35 and 36 stay in flight. The caller sets a long granularity,
+// which keeps the time threshold away from 35 and 36, whose loss would visit the connection again.
+task automatic walker_wait_in_grant(int c, int pause);
+  logic [23:0] expected[$];
+  longint lost[$];
+  send_records(c, 24, 1);
+  wait_units(4);
+  ack_span(c, 0, 23, 0);
+  settle(40);
+  walker_send_paced(c, 14, 1, 2);
+  step(pause);
+  lost = '{25, 26, 27, 28, 33, 34};
+  foreach (lost[i])
+    expected.push_back(model.record_at(c, lost[i]).buffer);
+  walker_watch_start();
+  queue_beat(c, 1, 0, 37, 0, 3, '{0, 3, 3, 0}, '{0, 3, 1, 0}, 0);
+  queue_beat(c, 0, 1, 37, 0, 1, '{0, 0, 0, 0}, '{0, 0, 0, 0}, 0);
+  wait_beats();
+  walker_expect_descriptors(c, expected, 600, $sformatf("wait in the requeue's lookup (pause %0d)", pause));
+  walker_watch = 0;
+  settle(40);
+  ack_span(c, 35, 36, 0);
+  settle(40);
+endtask
+
+// An ACK-only record p at the base, then p+1 to p+22 two cycles apart and a frame over p to p+5
+// six cycles later. Record p+23 brings used to 24 `offset` cycles after the beat, so the quiet
+// retire of p meets the frame's mark. Either may take p, once.
+task automatic walker_retire_beside_mark(int c, int offset);
+  longint p;
+  logic [23:0] buffer;
+  logic [31:0] acked;
+  longint acked_before;
+  p = builder_next[c];
+  send_records(c, 1, 0);
+  buffer = model.record_at(c, p).buffer;
+  walker_send_paced(c, 22, 1, 2);
+  walker_watch_start();
+  acked_before = model.counters.packets_acked;
+  if (offset < 0) begin
+    step(6 + offset);
+    send_records(c, 1, 1);
+    step(-offset - 1);
+    queue_beat(c, 1, 1, p + 5, 0, 1, '{0, 0, 0, 0}, '{5, 0, 0, 0}, 0);
+    wait_beats();
+  end else begin
+    step(5);
+    queue_beat(c, 1, 1, p + 5, 0, 1, '{0, 0, 0, 0}, '{5, 0, 0, 0}, 0);
+    wait_beats();
+    step(offset);
+    send_records(c, 1, 1);
+  end
+  settle(40);
+  walker_watch = 0;
+  if (walker_release_count(buffer) != 1)
+    fail($sformatf("retire beside a mark (offset %0d): pointer %06h of conn %0d pn %0d released %0d times", offset,
+                   buffer, c, p, walker_release_count(buffer)));
+  ack_span(c, p + 6, p + 23, 0);
+  settle(40);
+
+  // The order is free, so PACKETS_ACKED counts p or not
+  reg_read(12'h090, acked);
+  if (longint'(acked) == model.counters.packets_acked + 1 && model.counters.packets_acked - acked_before == 23)
+    model.counters.packets_acked++;
+  else if (longint'(acked) == model.counters.packets_acked - 1 && model.counters.packets_acked - acked_before == 24)
+    model.counters.packets_acked--;
+endtask
+
+// Records 0 to `top` of a fresh connection and one frame over them; `lost` are left out of its
+// ranges and fall to the packet threshold. Every acknowledged pointer leaves once, the largest's
+// first and the others in ascending order, and the descriptors follow the lost numbers upward.
+task automatic walker_frame_order(int c, longint top, longint gaps[4], longint ranges[4], int pairs,
+                                  longint lost[$], string what);
+  logic [23:0] buffers[$];
+  logic [23:0] expected_release[$];
+  logic [23:0] expected_descriptors[$];
+  logic [23:0] order[$];
+  bit is_lost[longint];
+  send_records(c, int'(top) + 1, 1);
+  step(10);
+  foreach (lost[i])
+    is_lost[lost[i]] = 1;
+  for (longint pn = 0; pn <= top; pn++)
+    buffers.push_back(model.record_at(c, pn).buffer);
+  expected_release.push_back(buffers[top]);
+  for (longint pn = 0; pn < top; pn++)
+    if (!is_lost.exists(pn))
+      expected_release.push_back(buffers[pn]);
+  foreach (lost[i])
+    expected_descriptors.push_back(buffers[lost[i]]);
+  walker_watch_start();
+  queue_beat(c, 1, 1, top, 0, pairs, gaps, ranges, 0);
+  wait_beats();
+  walker_expect_descriptors(c, expected_descriptors, 400, what);
+  settle(40);
+  walker_watch = 0;
+  foreach (walker_released[i])
+    foreach (buffers[j])
+      if (walker_released[i] == buffers[j])
+        order.push_back(walker_released[i]);
+  foreach (buffers[j])
+    if (walker_release_count(buffers[j]) > 1)
+      fail($sformatf("%s: pointer of pn %0d released %0d times", what, j, walker_release_count(buffers[j])));
+  if (order != expected_release) begin
+    string text;
+    text = "";
+    foreach (order[i])
+      foreach (buffers[j])
+        if (order[i] == buffers[j])
+          text = {text, $sformatf(" %0d", j)};
+    fail($sformatf("%s: pointers left as pn%s, expected the largest first, then ascending", what, text));
+  end
+endtask
+
 task automatic run_faults_walker();
+  directed_setup();
+
+  // queueing order within one frame
+  walker_frame_order(0, 12, '{0, 1, 0, 0}, '{6, 3, 0, 0}, 2, '{4, 5}, "frame over 0 to 12");
+  walker_frame_order(1, 18, '{0, 0, 0, 0}, '{18, 0, 0, 0}, 1, '{}, "frame over 0 to 18");
+
+  drain(20000);
+
+  // A wait written while the requeue looks its connection up. The configuration changes only
+  // with every connection drained, so that no deadline armed before the change is left.
+  configure(40, 4000, 8);
+  for (int pause = 6; pause <= 14; pause += 2)
+    walker_wait_in_grant(2 + (pause - 6) / 2, pause);
+  drain(20000);
+
+  // quiet retire and ACK mark on one ACK-only record
+  configure(40, 400, 8);
+  for (int offset = -4; offset <= 27; offset++)
+    walker_retire_beside_mark(8 + (offset + 4) % 24, offset);
+  drain(20000);
+
   directed_setup();
   drain(20000);
   check_byte_sums();
