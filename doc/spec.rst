@@ -617,10 +617,13 @@ latest RTT is the frame's time minus the send time of the largest, as an
 unsigned 32-bit difference.
 
 The walker reads every acknowledged, lost and retired record, the largest
-first and then in ascending order, up to two a cycle from different banks. In a
-frame of several beats, the records that each beat marks are walked as one job
-in that order, beat after beat. The walker releases the pointers of
-acknowledged and retired records on ``rel_`` and sums the sizes. The pointer
+first and then in ascending order of packet number. It reads two in a cycle
+when the next two numbers are both to be read, since they lie in banks of
+different parity, and the largest goes beside the oldest record when their
+parities differ. In a frame of several beats, the records that each beat marks
+are walked as one job in that order, beat after beat. The walker releases the
+pointers of acknowledged and retired records on ``rel_`` in the same order
+(lane 0 before lane 1 within a transfer) and sums the sizes. The pointer
 of a lost record goes into its descriptor instead (see Packet numbers). The
 acknowledged bytes are the sizes of the newly acknowledged ack-eliciting
 records, and the lost bytes the sizes of the records declared lost. A record
