@@ -18,7 +18,7 @@ bench:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-# PTO order case, outside the declared runs because the frozen RTL fails it (README, open item 5)
+# PTO order case alone, which the declared faults_detector run also calls
 pto-order: bench
 	@out=$$(build/signoff/bench/bench/obj/bench +verilator+seed+1 +test=pto_order +period_ns=1.111); \
 	echo "$$out" | grep "^BENCH"; \
