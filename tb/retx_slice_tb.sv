@@ -1447,6 +1447,7 @@ module retx_slice_tb;
     longint gaps[4];
     int saved;
     bit saved_acks;
+    bit saved_records;
     saved_acks = workload_acks;
     workload_acks = 0;
     while (bench_state::beats.size() > 0 || beat_offered)
@@ -1454,14 +1455,10 @@ module retx_slice_tb;
     quiesce_outputs(4000);
 
     // An ACK may only name records sent three edges before its first beat, so new records
-    // pause for four cycles before the target is picked.
-    begin
-      bit saved_records;
-      saved_records = workload_records;
-      workload_records = 0;
-      step(4);
-      workload_records = saved_records;
-    end
+    // pause from four cycles before the target is picked until its beat is queued.
+    saved_records = workload_records;
+    workload_records = 0;
+    step(4);
 
     // a connection of the workload, picked once the outputs are quiet
     for (int tries = 0; tries < 4 * connections && c < 0; tries++) begin
@@ -1473,12 +1470,14 @@ module retx_slice_tb;
     if (c < 0 || ack_hot(c)) begin
       fail($sformatf("bench: conn %0d deadline too close for the ack1 measurement", c));
       workload_acks = saved_acks;
+      workload_records = saved_records;
       return;
     end
     reg_write(12'h030, 32'(c));
     if (ack_hot(c)) begin
       fail($sformatf("bench: conn %0d deadline too close for the ack1 measurement", c));
       workload_acks = saved_acks;
+      workload_records = saved_records;
       return;
     end
     largest = -1;
@@ -1490,6 +1489,7 @@ module retx_slice_tb;
     if (largest < 0) begin
       fail($sformatf("bench: conn %0d has nothing in flight to measure", c));
       workload_acks = saved_acks;
+      workload_records = saved_records;
       return;
     end
     ranges = '{longint'(range), 0, 0, 0};
@@ -1498,6 +1498,7 @@ module retx_slice_tb;
     measure_tag = 1;
     measured = -1;
     queue_beat(c, 1, 1, largest, 0, 1, gaps, ranges, 1);
+    workload_records = saved_records;
     while (measure_start == 0 && measured < 0)
       step(1);
     start = measure_start;
