@@ -1785,12 +1785,15 @@ module range_walker
   assign house_mark_request = (house_state == HOUSE_MARK);
   assign house_mark_conn = house_conn;
 
+  // The intake clears the connection's retire hint at every edge of the lookup up to its grant. A
+  // record or base move from the grant edge on is not in the row, so it sets the hint again and
+  // the connection is visited once more, even when another connection is picked next.
+  assign retire_checked = house_asking;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       house_state <= HOUSE_IDLE;
-      retire_checked <= 1'b0;
     end else begin
-      retire_checked <= 1'b0;
       case (house_state)
         HOUSE_IDLE: begin
           if (house_candidate != '0) begin
@@ -1810,7 +1813,6 @@ module range_walker
             house_state <= HOUSE_MARK;
           end else begin
             house_state <= HOUSE_IDLE;
-            retire_checked <= 1'b1;
           end
         end
         default: begin

@@ -184,6 +184,56 @@ task automatic walker_frame_order(int c, longint top, longint gaps[4], longint r
   end
 endtask
 
+// Connection `high` holds 23 ACK-only records, and a 24th retires its base. The builder numbers the
+// next record at the flag's first low sample and hands it in at once, while frames of `other` hold
+// the housekeeping lookup back, so the record is counted at the edges between the grant and the
+// end of a housekeeping visit that finds nothing to do. Connection `low` reaches 24 meanwhile and
+// is visited next. The new base of `high` must still be retired and its flag must fall.
+task automatic walker_retire_beside_lookup(int low, int high, int other, int frames, int ack_at);
+  longint t0;
+  longint fall;
+  bit seen_high;
+  longint gaps[4];
+  longint ranges[4];
+  logic [23:0] buffer;
+  gaps = '{0, 0, 0, 0};
+  ranges = '{3, 0, 0, 0};
+  send_records(other, 4, 1);
+  send_records(low, 23, 0);
+  send_records(high, 23, 0);
+  step(30);
+  buffer = model.record_at(high, builder_next[high] - 22).buffer;
+  walker_watch_start();
+  t0 = cycle + 2;
+  fall = -1;
+  seen_high = 0;
+  while (cycle < t0 + 80) begin
+    if (cycle == t0)
+      directed_records.push_back('{rec: make_record(high, builder_next[high]++, 0), not_before: 0, rebuilt: 0});
+    if (cycle == t0 + 12)
+      directed_records.push_back('{rec: make_record(low, builder_next[low]++, 0), not_before: 0, rebuilt: 0});
+    if (cycle == t0 + ack_at)
+      for (int f = 0; f < frames; f++)
+        queue_beat(other, 1, 1, builder_next[other] - 1, 0, 1, gaps, ranges, 0);
+    if (rec_ring_full[high])
+      seen_high = 1;
+    if (seen_high && fall < 0 && !rec_ring_full[high]) begin
+      fall = cycle;
+      directed_records.push_back('{rec: make_record(high, builder_next[high]++, 0), not_before: 0, rebuilt: 0});
+      flag_kept[directed_records[directed_records.size() - 1].rec.buffer] = 1;
+    end
+    step(1);
+  end
+  walker_watch = 0;
+  if (fall < 0)
+    fail($sformatf("retire beside a lookup (frames %0d at %0d): rec_ring_full[%0d] never fell", frames, ack_at,
+                   high));
+  else if (walker_release_count(buffer) != 1 || rec_ring_full[high])
+    fail($sformatf("retire beside a lookup (frames %0d at %0d): ACK-only base of conn %0d released %0d times, rec_ring_full %0d",
+                   frames, ack_at, high, walker_release_count(buffer), rec_ring_full[high]));
+  drain(20000);
+endtask
+
 task automatic run_faults_walker();
   directed_setup();
 
@@ -205,6 +255,12 @@ task automatic run_faults_walker();
   for (int offset = -4; offset <= 27; offset++)
     walker_retire_beside_mark(8 + (offset + 4) % 24, offset);
   drain(20000);
+
+  // a record at the grant edge of a housekeeping visit that finds nothing
+  directed_setup();
+  for (int frames = 4; frames <= 6; frames++)
+    for (int ack_at = 10; ack_at <= 14; ack_at++)
+      walker_retire_beside_lookup(8, 9, 10, frames, ack_at);
 
   directed_setup();
   drain(20000);
