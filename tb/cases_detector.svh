@@ -140,6 +140,7 @@ endtask
 
 task automatic run_faults_detector();
   int fresh[$];
+  int holding[$] = '{0, 1, 5};
 
   directed_setup();
 
@@ -161,6 +162,11 @@ task automatic run_faults_detector();
     equal_pto_deadlines(chosen, (chosen.size() > 3) ? 2 : pick(1, 2), connections - 1, pick(1, 2));
   end
   first_arming_order(10, 3, '{1, 5});
+
+  // the same hold-off on a low connection and on two that the arming order case has used
+  foreach (holding[i])
+    for (int offset = -2; offset <= 1; offset++)
+      frame_at_pto_deadline(holding[i], offset);
 
   run_cases_intake();
   drain(20000);
