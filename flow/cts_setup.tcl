@@ -332,6 +332,41 @@ utl::info FLW 1013 "clock trunk: $::trunk_count buffers, [expr {[llength $branch
 set fabric_root [[[$block findBTerm hclk] getNet] getName]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $fabric_root]]
 
+# The tree builder puts a fabric-clock buffer at the centre of its sinks, which can fall on a macro
+# of the row, too far from any site for the legalizer (DPL-0036 on clkbuf_1_1__f_hclk, 29 um inside
+# the row, in run 036). The stage script has no hook between the tree and its legalization, so
+# detailed_placement is wrapped for this session and first moves such a buffer to the nearer long
+# edge of the row, as a trunk buffer is moved.
+proc fabric_tree_off_row {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach net [$block getNets] {
+        if {![string match clknet_*hclk [$net getName]]} continue
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$inst getPlacementStatus] ne "PLACED" || ![string match BUF* [$master getName]]} continue
+            lassign [$inst getLocation] x y
+            set centre_x [expr {$x + [$master getWidth] / 2}]
+            set centre_y [expr {$y + [$master getHeight] / 2}]
+            if {![in_row $centre_x $centre_y]} continue
+            set edge [nearer_edge $centre_y]
+            set new_y [expr {$edge == [lindex $::macro_band 1] ? $edge - [$master getHeight] : $edge}]
+            $inst setLocation $x $new_y
+            incr moved
+        }
+    }
+    utl::info FLW 1019 "fabric clock tree: $moved buffers moved off the macro row"
+}
+
+if {[info procs ::retx_cts_stock_detailed_placement] eq ""} {
+    rename ::detailed_placement ::retx_cts_stock_detailed_placement
+    proc ::detailed_placement {args} {
+        fabric_tree_off_row
+        ::retx_cts_stock_detailed_placement {*}$args
+    }
+}
+
 # The tree builder adds cells only to the fabric clock, in the north band, so the core tree's new
 # cells join their pair or leave the bank row here, before the stage's first legalization. Note that
 # a trunk buffer whose cut mixes a channel with cells beside the row has to leave the row, and its
