@@ -1875,7 +1875,9 @@ module range_walker
     end
   end
 
-  // A connection whose oldest place cannot move yet is skipped until the walker frees a slot
+  // A connection whose oldest place cannot move yet is skipped until the walker frees a slot. A run
+  // held back only by a full queue does not stall, because the pick already waits for room and room
+  // can come back with no free at all.
   logic waiting_clock;
 
   clock_gate u_waiting_gate (
@@ -1904,7 +1906,7 @@ module range_walker
         end
         if (free_valid) begin
           stalled[c] <= 1'b0;
-        end else if (house_here & waiting[c] & ~house_requeue_now & ~house_retire_now & ~row_freed) begin
+        end else if (house_here & waiting[c] & (run_by_age == 32'd0) & ~house_retire_now & ~row_freed) begin
           stalled[c] <= 1'b1;
         end
       end

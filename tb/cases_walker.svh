@@ -234,6 +234,44 @@ task automatic walker_retire_beside_lookup(int low, int high, int other, int fra
   drain(20000);
 endtask
 
+// Connection `a` loses records while the rebuild queue is full, so they wait, and one more record
+// of `a` is handed in `offset` cycles after the frame, which sends the housekeeping to `a` while the
+// queue has no room. Then the builder takes the queue down and nothing else moves on the slice
+// (no frame, no record, no deadline due). Every lost record of `a` must still be queued, in order.
+// The queue has no room from 514 entries on: 509 in the macros, four read ahead and one on rbd_.
+task automatic walker_wait_on_full_queue(int a, int offset);
+  logic [23:0] expected[$];
+  int filled;
+  int c;
+  send_records(a, 8, 1);
+  rbd_percent = 0;
+  filled = 0;
+  c = 0;
+  while (filled < 514) begin
+    int count;
+    if (c == a)
+      c++;
+    count = (514 - filled > 20) ? 23 : 514 - filled + 3;
+    send_records(c, count, 1);
+    wait_units(4);
+    ack_span(c, builder_next[c] - 3, builder_next[c] - 1, 0);
+    settle(20);
+    filled += count - 3;
+    c++;
+  end
+  for (longint pn = builder_next[a] - 8; pn < builder_next[a] - 3; pn++)
+    expected.push_back(model.record_at(a, pn).buffer);
+  walker_watch_start();
+  ack_span(a, builder_next[a] - 3, builder_next[a] - 1, 0);
+  step(offset);
+  send_records(a, 1, 1);
+  settle(40);
+  rbd_percent = 100;
+  walker_expect_descriptors(a, expected, 5000, $sformatf("wait on a full queue (offset %0d)", offset));
+  walker_watch = 0;
+  drain(40000);
+endtask
+
 task automatic run_faults_walker();
   directed_setup();
 
@@ -261,6 +299,12 @@ task automatic run_faults_walker();
   for (int frames = 4; frames <= 6; frames++)
     for (int ack_at = 10; ack_at <= 14; ack_at++)
       walker_retire_beside_lookup(8, 9, 10, frames, ack_at);
+
+  // records left waiting by a full queue, with the builder's drain the last event on the slice
+  directed_setup();
+  configure(40, 4000, 8);
+  for (int offset = 0; offset <= 12; offset += 4)
+    walker_wait_on_full_queue(CONNECTIONS - 1, offset);
 
   directed_setup();
   drain(20000);
