@@ -138,6 +138,90 @@ task automatic frame_at_pto_deadline(int c, int offset);
   settle(20);
 endtask
 
+// A loss deadline of connection c that falls due just as a frame of c opens. Records a and a + 1 wait
+// below the largest acknowledged a + 2, both sent in one time unit, and five newer records follow. The
+// frame's first beat names a + 7 and `middle` further beats keep the connection lookup busy, so that
+// an expiry started before the hold-off may read the ring with the largest already raised, a and a + 1
+// then lying 7 and 6 below it. The last beat is held back until that expiry has reported. Whichever
+// largest the expiry reads, both records are below it and past the loss delay, so its report must
+// carry both. The largest of each frame is ACK-only, so that no RTT sample moves the loss delay.
+task automatic loss_deadline_in_open_frame(int c, int offset, int middle);
+  longint a;
+  longint deadline;
+  longint reached;
+  longint rebuilt;
+  longint start;
+  bit early;
+
+  // ACK-only numbers below the case, for the later pairs of the frame
+  clear_quiet(c);
+  send_records(c, 14, 0);
+  wait_units(1);
+  ack_span(c, 0, 13, 0);
+  settle(20);
+
+  // records a and a + 1 in one time unit
+  start = now;
+  while (now == start)
+    step(1);
+  a = builder_next[c];
+  for (int i = 0; i < 3; i++)
+    directed_records.push_back('{rec: make_record(c, builder_next[c]++, i < 2), not_before: 0, rebuilt: 0});
+  while (directed_records.size() > 0 || offering)
+    step(1);
+  wait_units(1);
+  ack_span(c, a + 2, a + 2, 0);
+  settle(20);
+  deadline = model.deadline_low[c];
+  if (model.mode[c] != DEADLINE_LOSS || deadline != model.record_at(c, a).send_time + model.loss_delay(c) ||
+      model.record_at(c, a + 1).send_time != model.record_at(c, a).send_time)
+    fail($sformatf("bench: conn %0d has no loss deadline from pn %0d and %0d", c, a, a + 1));
+  while (now < deadline - 4)
+    step(1);
+  send_records(c, 4, 1);
+  send_records(c, 1, 0);
+  while (now < deadline - 1)
+    step(1);
+
+  // the first beat at `offset` edges after the time base reaches the deadline
+  reached = cycle + 1;
+  while ((reached + 1) % 8 != 0)
+    reached++;
+  while (cycle < reached + offset - 1)
+    step(1);
+  model.deadline_low[c] = deadline + 1;
+  queue_beat(c, 1, 0, a + 7, 0, 1, '{0, 0, 0, 0}, '{0, 0, 0, 0}, 0);
+  queue_beat(c, 0, 0, a + 7, 0, 1, '{0, 0, 0, 0}, '{0, 0, 0, 0}, 0);
+  queue_beat(c, 0, 0, a + 7, 0, 1, '{0, 0, 0, 0}, '{0, 0, 0, 0}, 0);
+  queue_beat(c, 0, 0, a + 7, 0, 1, '{3, 0, 0, 0}, '{0, 0, 0, 0}, 0);
+  for (int i = 0; i < middle; i++)
+    queue_beat(c, 0, 0, a + 7, 0, 1, '{0, 0, 0, 0}, '{0, 0, 0, 0}, 0);
+  wait_beats();
+  model.deadline_low[c] = deadline;
+
+  // an expiry that started ahead of the frame reports before the frame can end
+  for (int i = 0; i < 100 && model.in_flight(c, a); i++)
+    step(1);
+  early = !model.in_flight(c, a);
+  if (early && model.in_flight(c, a + 1))
+    fail($sformatf("conn %0d: loss deadline beside an open frame (first beat %0d edges after it) lost pn %0d but not pn %0d",
+                   c, offset, a, a + 1));
+  note($sformatf("open-frame expiry, first beat at %0d, %0d middle beats: %s", offset, middle,
+                 early ? "expiry first" : "frame first"));
+  queue_beat(c, 0, 1, a + 7, 0, 1, '{0, 0, 0, 0}, '{0, 0, 0, 0}, 0);
+  wait_beats();
+  settle(40);
+
+  // acknowledge what is left and the rebuilt packets
+  for (int i = 0; i < 3000 && (model.lost_list[c].size() != 0 || handshakes.size() != 0 ||
+                               rebuilt_ready.size() != 0 || offering); i++)
+    step(1);
+  rebuilt = builder_next[c] - 1;
+  wait_units(2);
+  ack_span(c, a + 3, rebuilt, 0);
+  settle(20);
+endtask
+
 task automatic run_faults_detector();
   int fresh[$];
   int holding[$] = '{0, 1, 5};
@@ -169,6 +253,12 @@ task automatic run_faults_detector();
       frame_at_pto_deadline(holding[i], offset);
 
   run_cases_intake();
+
+  // a loss deadline due as a frame opens, read with the frame's largest
+  directed_setup();
+  for (int offset = -1; offset <= 3; offset++)
+    loss_deadline_in_open_frame(3, offset, 4);
+
   drain(20000);
   check_byte_sums();
   check_counters();
