@@ -281,3 +281,11 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - 0
      - 108,221 after iteration 0, 11,951 after iteration 3; ``routing`` 11,872 markers (2,237 shorts), ``drc`` 401 markers, ``lvs`` 202 shorts; ``electrical`` 105 slew pins at SS
      - 177 new cells (43 slew buffers, 134 hold buffers), 3,819 cells resized (3,324 threshold swaps); 1 h 45 min at 12 threads, 36.7 GB
+   * - `036 <036-repaired-rtl-placement.rst>`_ the repaired RTL (8bffc57) with the flow's defaults, from synthesis
+     - placed; stopped in the tree stage (DPL-0036 on a fabric-clock buffer over the SRAM row)
+     - -379.1 before the placement repair; -78.9 after it (leaf budget included)
+     - -146,399 after the placement repair (5,394 endpoints)
+     - not reached
+     - not routed
+     - not run
+     - 165,895 cells after synthesis; 172,475 placed, 53% utilization

@@ -12,49 +12,57 @@ registers are in `doc/interface.rst`, and the integration notes are in `doc/inte
 ![Routed layout of run 027](runs/027-routed.png)
 
 The picture is the detailed-routed design of run 027 (the flow's defaults since e4b124d on run
-023's netlist), drawn from its GDS by `flow/route_picture.py` (wire density on M3 to M5). The eight
-record banks stand in facing pairs across the middle, with the rebuild queue at the west edge, the
-ACK buffer at the east edge and the connection-state SRAM in the south-east corner. The dark spots
-at the tops of the four channels between facing banks are where the pairs' logic was legalized,
-and where 7,697 of the 8,195 violations that the router left after five iterations lie (item 2).
-Run 023's capped route is in `runs/023-routed.png`.
+023's netlist, the RTL at 28a1138), drawn from its GDS by `flow/route_picture.py` (wire density
+on M3 to M5). The eight record banks stand in facing pairs across the middle, with the rebuild
+queue at the west edge, the ACK buffer at the east edge and the connection-state SRAM in the
+south-east corner. The dark spots at the tops of the four channels between facing banks are
+where the pairs' logic was legalized, and where 7,697 of the 8,195 violations that the router
+left after five iterations lie (item 2). Run 023's capped route is in `runs/023-routed.png`.
+No layout of the present RTL has been routed yet (item 10).
 
-**The design is not signed off.** Run 023 is a `make signoff` of d84e127 from a clean clone in
-one invocation: synthesis of the frozen RTL to GDS at the fixed outline, then the full sign-off
-run and the project's own checks. It ended SIGNOFF OPEN with 20 checks passed and every failing check listed in `signoff/pending`; `goals` now passes at the fixed outline. The open ones are
-timing, clock insertion and skew, slew, the capped route's spacing violations and shorts, and
-the size. Runs 024 to 031 changed the flow after it and were taken to global or detailed
-routing from run 023's netlist. Run 027, the flow's defaults since e4b124d, was routed with five
-router iterations, and the timing, clock, electrical, routing, DRC and LVS checks of `signoff` read
-it (`signoff run --only`, no sign-off run): setup -257.21 ps at SS, hold -3.57 ps at FF, 8,195
-router markers, 214 DRC markers, 83 shorts, and the `clocks` check passes. Run 032 ran the new
-ECO round (`flow/eco.tcl`) on run 027's route: its hold repair held (+1.6 ps routed, flow
-report), but its slew repair put delay cells in as wire repeaters and setup fell to -660.5 ps.
-Run 034 ran the round of 9b63478 (no delay cells in the slew repair, setup repair by resizing
-and threshold swaps) on the same route: `signoff`'s `slack` check then reads hold met at every
-corner, setup -274.75 ps at SS with TNS -198.2 ns (run 027: -257.21 ps, -493.4 ns) and -20.68 ps
-at TT, `electrical` 174 slew pins at SS (run 027: 900) and `lvs` 179 shorts (run 027: 83). The
-worst path ends on a weak wire repeater of the round's slew repair, which f6accce bars. Run 035
-ran the round of f6accce again on run 034's route: setup TNS -154.4 ns with 4,234 failing
-endpoints, hold met, 105 slew pins at SS, but the worst slack -281.92 ps at SS and -78.32 ps at
-TT, on a 200 um net that the round did not edit and routed again slower. The round stays off by
-default (item 1).
+**The design is not signed off.** The RTL was repaired up to 2b1a445 for eleven faults that
+simulation from the ports showed (next section), and the ACK turnaround misses its RTT part
+(item 5). Every layout figure below except those of runs 036 and 037 comes from the RTL at
+28a1138, before the repairs. Run 023 is a `make signoff` of d84e127 from a clean clone in one invocation: synthesis
+to GDS at the fixed outline, then the full sign-off run and the project's own checks. It ended
+SIGNOFF OPEN with 20 checks passed and every failing check listed in `signoff/pending`. Runs 024
+to 035 changed the flow after it and were taken to global or detailed routing from run 023's
+netlist, and the timing, clock, electrical, routing, DRC and LVS checks of `signoff` read the
+routed databases of runs 027, 034 and 035 (`signoff run --only`, SIGNOFF PARTIAL). The best of
+them, run 027 (five router iterations), reads setup -257.21 ps at SS, hold -3.57 ps at FF,
+8,195 router markers, 214 DRC markers and 83 shorts. The ECO rounds of runs 032 to 035 repaired
+hold and most slew misses on that route but did not improve the worst setup slack (item 1).
+Run 037 lays out the repaired RTL with the flow's defaults (item 10).
 
-## RTL freeze
+## RTL
 
-The RTL is frozen at commit 28a1138. The last changes were the renumberer's fill count (8d2e53a,
-found by a failing bench run) and clock gates on register groups that already loaded under an
-enable (28a1138, because run 015 had 88.2% of its flops gated against the specification's 90%).
-Synthesis of the frozen RTL gives 22,018 of 23,115 flops behind a clock gate (95.3%). The PTO
-order miss (item 5 below) is open against the frozen RTL.
+The RTL is that of 2b1a445. It differs from the RTL of the layout runs 023 to 035 (28a1138) by
+these repairs, each with a directed case in the declared bench runs `faults_fabric`,
+`faults_walker` or `faults_detector` that failed before the repair and passes after it:
+
+| Unit | Repair |
+|---|---|
+| AHB registers | the crossing request is held low from the `hresetn` pin, so an access whose data phase meets the reset's first edge never reaches the core (it landed the bus's reset-time data, and could turn a CLEAR into a clear of another connection) |
+| AHB registers | a CLEAR of a connection at or above `CONNECTIONS` gets ERROR and has no effect (it was taken and released stale pointers) |
+| Range walker | a wait or free written at the housekeeping lookup's grant edge is kept, so no lost record is left waiting unqueued |
+| Range walker | the housekeeping mark is dropped when a frame's mark of the connection took one of its slots, so a pointer leaves once when an ACK and a quiet retire meet |
+| Range walker | a job is read oldest first after the largest, so lost records are queued at their base and in ascending order, and `used` cannot pass 32 |
+| Loss detector | a connection waiting for its PTO arming counts as expired from its record time plus the shortest PTO, so deadlines due together are served lowest-numbered first |
+| Loss detector, walker | a frame holds off its connection's expiry from the edge after its first beat's transfer |
+| RTT estimator | the RTT registers read 0 for a connection at or above `CONNECTIONS` |
+| Record intake | the ring-full crossing and the window check take off the base's advance, so `rec_ring_full` no longer rises below 24 places used |
+| Range walker | the quiet-retire hint is cleared during the housekeeping lookup, not after an empty read, so a record or base move at the lookup's grant is not lost and an ACK-only record at the base of a nearly full ring is retired |
+| Range walker | a requeue held back only by a full rebuild queue no longer stalls its connection, so its waiting records are queued once the queue has room, with no walker free needed |
+
+Synthesis of the RTL of 5838d40, before the last two repairs, gives 165,895 cells (run 036),
+against 169,507 for 28a1138.
 
 The outline is fixed from run 015, whose scan-inserted netlist filled 49.9% of the core (own
 `utilization` check, target 50%). The die is 335.34 x 223.56 um (74,969 um2) and the core
 331.0 x 219.2 um. The sign-off configuration holds the die to at most 75,000 um2 as a goal on
-`die_area_um2`. Until d11c409 the floorplan sized the die from the netlist's area, and the frozen
-RTL's larger netlist gave run 019 a die of 335.7 x 223.8 um (75,151 um2). The die height is now
-set (`RETX_DIE_HEIGHT`), and run 023's scan-inserted netlist fills 50.1% of the core at that
-outline.
+`die_area_um2`. The die height is set (`RETX_DIE_HEIGHT`), and run 023's scan-inserted netlist
+fills 50.1% of the core at that outline. The bump feed points of `signoff/bumps.toml` are
+generated from that outline by `make bumps` (rows at y = 31.78 + 40k um).
 
 ## Status
 
@@ -64,11 +72,12 @@ commits from run 023's netlist, read by the flow's reports, a global-route probe
 `clock_tree` check; run 027's routed database was also read by six checks of `signoff`
 (`signoff run --only`, `runs/027-channels-trunk-grt-repair.rst`), run 034's by three
 (`runs/034-eco-sizing.rst`) and run 035's by five (`runs/035-second-eco-round.rst`), which is not
-a sign-off run.
+a sign-off run. Runs 023 to 035 laid out the RTL at 28a1138; the RTL figures (bench, coverage,
+mutants) and run 036 are of the repaired RTL.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells (planned about 50,000) | at most 150,000, buffers and ties aside | 155,980 (169,507 after synthesis) | 023 at d84e127, sign-off `size` |
+| Cells (planned about 50,000) | at most 150,000, buffers and ties aside | 155,980 (169,507 after synthesis); repaired RTL: 165,895 after synthesis | 023 at d84e127, sign-off `size`; 036 at 8bffc57, synthesis report |
 | Macro area | at least 15,600 um2 | 15,601 um2 | 023, sign-off `goals` |
 | Utilization of the scan-inserted netlist | 50% | 50.1% of the core (cells 20,722 um2, macros 15,601 um2) | 023 (own `utilization`) |
 | Die area | at most 75,000 um2 (goal) | 74,969 um2 (335.34 x 223.56 um, fixed since d11c409); run 019 had 75,151 um2 | 023, sign-off `goals` |
@@ -84,7 +93,7 @@ a sign-off run.
 | Slew and capacitance | within the library limits | 4,641 pins over the slew limit at SS (worst 1.373 ns), 13 over capacitance; run 027: 900 pins over slew at SS (worst 0.664 ns), 318 at TT, 349 at FF, capacitance within limits; in both, seven `scan_out` ports with no port buffer (one is added after stitching since c59826a); run 034 (the ECO round on run 027's route): 174 pins over slew at SS (worst 0.577 ns), 90 at TT, 124 at FF, capacitance within limits, every scan output buffered; run 035 (a second round): 105 at SS (worst 0.845 ns), 46 at TT, 100 at FF | 023, sign-off `electrical`; 027, 034 and 035, `signoff --only electrical` |
 | Core-clock insertion, skew | 350 ps, 80 ps at SS | 365.5 ps and 69.0 ps routed with the trunk of ee0614f and the bank channels (TT 295.5 and 60.5, FF 259.5 and 56.9): skew passes, insertion is 15.5 ps over; 360.6 and 66.5 ps after the ECO round's new route of the same tree (run 034), 10.6 ps over; 358.2 and 64.0 ps after a second round (run 035), 8.2 ps over; 390.3 and 94.9 ps for that trunk without the channels on run 023's placement, 506.1 and 194.8 ps for run 023's tree | 027, 034, 035, 030, 023 (own `clock_tree`) |
 | Port register clock skew | at most 55.55 ps | passes at every corner; one AHB register clock pin at 140.5 ps of slew at TT against 60 ps; routed with the tree of ee0614f that pin passes and one core-clock pin (`u_ack_buffer.arrive_conn[0]`) reads 99.3 ps; with the bank channels as well the whole check passes | 023, sign-off `clocks`; 030 and 027, `signoff --only clocks` |
-| Static IR drop per rail | at most 3% | passes, 2.17% on VDD and 1.78% on VSS with the bump feed points of the floorplan | 023, sign-off `ir` |
+| Static IR drop per rail | at most 3% | passes, 2.17% on VDD and 1.78% on VSS with the bump feed points of the earlier outline (rows at y = 30.16 + 40k um); not run with the points of the fixed outline | 023, sign-off `ir` |
 | Power at the sign-off corner | figure only | 91.43 mW | 023, sign-off `power` |
 | Idle to full-load standard-cell power | at most 15% | 58.0% (14.80 mW idle, 25.52 mW full load) | 023 (own `power_ratio`); breakdown of run 015 in `runs/015-idle-power.rst` |
 | SLVT share | at most 28% | 8.8% of 185,693 cells; 12.0% of 189,480 after run 034's threshold swaps, 13.7% of 189,657 after run 035's | 023, 034, 035 (own `cell_mix`) |
@@ -94,12 +103,12 @@ a sign-off run.
 | Control outputs known after reset | all | 40 control bits known | 023 (own `reset_known`) |
 | Gate-level simulation of the routed netlist | every run passes | every run passes (18 of 18 items) | 023, sign-off `gatesim` |
 | RTL against the routed netlist | equivalent | equivalent with scan_en = 0 (6 of 6 items) | 023, sign-off `rtl` |
-| One-range ACK (`bench_ack1_cycles`) | at most 10 cycles | 10 | `make function` at d11c409 |
-| Four-range ACK over 64 packets (`bench_ack64_cycles`) | at most 40 cycles | 25 | `make function` at d11c409 |
-| Records refused or stalled at one every two cycles (`bench_record_stall_cycles`) | 0 | 0 | `make function` at d11c409 |
-| Bench on the RTL | every run passes | 9 of 9 declared runs, 13 of 13 items; the undeclared `pto_order` case fails (item 5) | `make function` and `make pto-order` at d11c409; bench 13 of 13 in run 023 |
-| Line and branch coverage | at least 90% | 98.99% lines (2,059 of 2,080), 96.31% branches (836 of 868) | `make function` at d11c409 |
-| Mutants caught | at least 85% | 26 of 30 (86.7%, 16 of 20 control), four survivors explained under item 8 | `make function` at d11c409; same survivors in run 023 |
+| One-range ACK to record status and RTT written (`bench_ack1_cycles`) | at most 10 cycles | RTT write at edge 18 (`ack1_write_cycles`); the port bound that the bench prints is 41; the largest's pointer leaves at 10 (`ack1_release_cycles`) (item 5) | `make ack1-write` and `make function` at 246563a |
+| Four-range ACK over 64 packets (`bench_ack64_cycles`) | at most 40 cycles | 25 | `make function` at 246563a |
+| Records refused or stalled at one every two cycles (`bench_record_stall_cycles`) | 0 | 0 | `make function` at 246563a |
+| Bench on the RTL | every run passes | 12 of 12 declared runs, 16 of 16 items | `make function` at 246563a |
+| Line and branch coverage | at least 90% | 99.00% lines (2,083 of 2,104), 96.77% branches (870 of 899) | `make function` at 246563a |
+| Mutants caught | at least 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), 16 of 20 control (80%); the five survivors in `signoff/pending` | `make function` at 246563a |
 | Protocol models | no error | both pass, seven broken variants fail | 218e69f |
 | Full `signoff run` | SIGNOFF PASS | SIGNOFF OPEN: 20 passed; open `size`, `routing` (4 of 47 items; 78,038 router markers, 11,081 shorts), `drc`, `lvs`, `slack`, `clocks`, `electrical`, each with its pending row; on run 027's routed database `clocks` and `parasitics` pass and `slack`, `electrical`, `routing`, `drc` and `lvs` stay open, on run 034's `slack`, `electrical` and `lvs` stay open, and on run 035's `slack`, `electrical`, `lvs`, `routing` and `drc` (SIGNOFF PARTIAL runs) | 023 at d84e127 (2 h 24 min, 12 jobs); 027 with 4b1d0ff's configuration; 034 with 9b63478's; 035 with da0b8dc's |
 
@@ -108,157 +117,130 @@ The slice is one flat level, so the flat timing check across a hierarchy does no
 ## What is closed and what is open
 
 Closed: the specification, interface and review table; the Murphi models; RTL of every unit with
-all twelve macros, frozen; the self-checking bench, which passes every run with its three
-figures within their goals; coverage, which CI runs; constraints for `func` and `shift`; the
-seven-layer trim script; synthesis, scan swap and stitching; the floorplan, macro, pin and grid
-scripts; placement with setup repair; mutants (26 of 30); the clock-tree, routing, finishing and
-view scripts; the project's own sign-off scripts; `make signoff` from a clean clone in one
-invocation, synthesis to a full verdict (run 023, after run 019 in two); the hand-off views of
-run 023 (`make views`: LEF, Liberty at three corners, netlist, SPEF, SDC and GDS); and the CI
+all twelve macros; the self-checking bench with its twelve declared runs, which all pass;
+coverage, which CI runs; constraints for `func` and `shift`; the seven-layer trim script;
+synthesis, scan swap and stitching; the floorplan, macro, pin and grid scripts; placement with
+setup repair; the clock-tree, routing, finishing and view scripts; the project's own sign-off
+scripts; `make signoff` from a clean clone in one invocation, synthesis to a full verdict (run
+023); the hand-off views of run 023 (`make views`); the generated bump feed points; and the CI
 layout check.
 
 Open, in order:
 
-1. Timing after global routing. Run 023 went from -62.6 ps placed and -282.6 ps after the tree
-   to -665.65 ps routed, with no repair after the tree's hold repair. An analysis of run 017's
-   databases put about 99% of the TNS gap between the tree and global routing on data nets that
-   route 1.5 to 3.4 times their Steiner length, most of them from cells in the 15 um channels
-   between facing bank pairs, where M1 to M4 are blocked over the SRAMs and M6 carries the
-   straps. Since e4b124d the flow keeps each channel for its own pair's logic from global
-   placement through global routing (`RETX_BANK_CHANNELS=1`) and repairs slew, setup and hold on
-   global-route parasitics (`RETX_GRT_REPAIR=1`). On run 023's netlist with the trunk of ee0614f
-   that reads -173.4 ps (TNS -340,050 ps) after the global-route stage with the channels (run
-   027), against -291.1 ps (TNS -842,972 ps) without them (run 028) and -559.7 ps with neither
-   (run 026). The stage takes 1 h 54 min at 8 threads, single-threaded for most of it. Run 027's
-   worst path is 50 cells of logic from `u_range_walker.job[64]` to the enable of a copy of the
-   walker's tag clock gate, about 170 ps over after sizing and buffering: the remaining misses
-   are logic depth in the frozen RTL and the enables of gate copies (item 4), which the flow
-   does not remove. Routed with iterations 0 to 4 and extracted, run 027 reads -257.21 ps at SS
-   (7,227 endpoints, TNS -493.4 ns), -3.78 ps at TT and hold -3.57 ps at FF in `signoff`'s
-   `slack` check, against -665.65 ps and -82.2 ps for run 023. Its worst path has two
-   wire-buffer stages of 120 and 130 ps and 62 ps of clock skew against it
-   (`runs/027-worst-path.txt`).
-   The ECO round of `flow/eco.tcl` (`make eco`, `RETX_ECO=1`) extracts a routed database, adds
-   port buffers on the scan outputs, repairs slew and hold (setup too with `RETX_ECO_SETUP=1`),
-   legalizes only the new cells and routes every net again from the guides, since the router in
-   a new session does not carry a route on (run 032's first attempt). On run 027's route (run
-   032) it read -257.2 ps and hold -4.2 ps at its start, and after the route -660.5 ps and hold
-   +1.6 ps (flow report): its slew repair timed the nets it built on wire-load models (OpenROAD's
-   EST-0027), which give a new net no wire, and put 146 HB1xp67 delay cells in as wire repeaters,
-   one of which drives 49 fF at 967 ps of slew on the worst path. Its setup repair, tried on the
-   same start (run 033, stopped before routing), reached -139.6 ps on those wire-load models.
-   Global-route estimates for the new nets beside the extraction of the others are refused by
-   OpenROAD's estimator (EST-0104, inconsistent parasitics state, in a probe before run 034).
-   Since 9b63478 the round bars the HB delay cells from its slew repair and repairs setup by
-   resizing and threshold swaps only (`RETX_ECO_SETUP=1`, the default within the round), then
-   routes with iterations 0 to 3. On run 027's route (run 034) the setup repair read -157.4 ps in
-   the session, and routed and extracted `signoff`'s `slack` check reads setup -274.75 ps at SS
-   (4,944 endpoints, TNS -198.2 ns, against -257.21 ps and -493.4 ns before the round), -20.68 ps
-   at TT, and hold met at every corner; `electrical` reads 174 slew pins at SS, against 900.
-   The new worst path ends on a BUFx2 wire repeater of the slew repair that drives 38.8 fF at
-   373 ps of slew: the repair sizes repeaters on its own Steiner estimate, which the route
-   exceeds, and 149 of its repeaters were BUFx2. Since f6accce it may not use BUFx2 or BUFx3;
-   on the same start it then takes BUFx4f and larger (probe, not routed). Run 035 ran that
-   round on run 034's route and routed it: -212.3 ps and TNS -120.1 ns in the session, and
-   routed, `slack` reads -281.92 ps at SS (4,234 endpoints, TNS -154.4 ns), -78.32 ps at TT (one
-   endpoint) and hold met, `electrical` 105 slew pins at SS. The new worst path ends on a 200 um
-   net from a repeater of the repair after global routing to its flop, 845 ps of slew, which
-   was within the slew limit on run 034's route: the round did not edit it, but destroys every
-   wire, and its new route is slower (`runs/035-second-eco-round.rst`). Each round mends the
-   nets that it sees and leaves new misses on nets that it routes again, so it does not
-   converge on the worst slack. A probe gave run 035's route to the router in a new session,
-   which keeps existing wires in its first three iterations: it stopped with DRT-1231 (a scan
-   enable pin without an access point), as run 029 did, so the wires cannot be kept across
-   sessions. A second probe repaired slew inside the session that made the route and called the
-   router again without destroying a wire: it ran pin access again and stopped with DRT-1231 on
-   nine flop pins that the edits had not touched. With the installed OpenROAD an ECO round
-   therefore routes every net again, and the round stays off by default (`RETX_ECO ?= 0`).
-2. Routing. `make signoff` caps detailed routing at its first iteration. Run 023 left 94,524
-   violations by the router's count (run 019: 92,695), and the sign-off run counted 3,102
-   shorts; run 030, the trunk of ee0614f on the same placement, left 94,256. Run 015's two
-   iterations went from 126,265 to 45,402. A capped route cannot be carried on in a later
-   session: given run 023's route, the router started again from pin access and stopped on
-   five pins without an access point (run 029). Run 027 (the bank channels, the trunk of ee0614f
-   and the repair after global routing) was routed with iterations 0 to 4: 102,205, 34,182,
-   31,081, 10,105 and 8,195 violations after iterations 0 to 4 (1,878 shorts left), at 21 to
-   38 min an iteration on 12 threads. `make signoff` still stops after iteration 0. No route has been run to convergence.
-   After iteration 4, 7,697 of run 027's 8,195 violations lay in the 10 um squares at the tops
-   of the four bank channels. Global placement leaves each pair's logic outside its channel, and
-   the flow sent every member without an SRAM pin to the nearer end of the channel, so the
-   legalizer packed the top 5 um of the outer channels to 54% and 61% of their area, against 5%
-   to 20% further down (`runs/027-routed.png` shows the spots). Run 031 stacked those members
-   below the mouth at 25% of the channel's area (`RETX_CHANNEL_DENSITY=0.25`): the tops cleared
-   to 6% and 7%, but after iteration 1 (33,211 violations against 34,182) the hot spots lay on
-   the stacks, and global-route wire grew 1.5% with worse setup at every stage before routing.
-   The congestion follows the pair logic, so the default stays 0 (run 027's placement); the
-   wiring between that logic and the SRAM pins along the channel is the next thing to address.
-   On run 035's route (two ECO rounds on run 027's placement, each routed again with iterations
-   0 to 3) `signoff`'s `routing` check counts 11,872 markers with 2,237 shorts, 9,876 of them at
-   y 150 to 165 um, and its `drc` check 328 of its 401 markers there.
-3. Clock tree. Since ee0614f no trunk buffer stands in a channel or over a row macro, sinks on
-   both sides of the row are cut along its middle, and the fabric clock's gates get copies at
-   their flops. Routed on run 023's placement (run 030) that tree reads 390.3 ps insertion and
-   94.9 ps skew at SS, against 506.1 and 194.8 ps for run 023's tree and the specification's
-   350 and 80 ps; at global route it read 377.1 ps (run 026). With the bank channels, the
-   global-route probe reads a latency of 264.5 to 357.1 ps, and routed (run 027) the own check
-   reads 365.5 ps insertion and 69.0 ps skew at SS: skew within the 80 ps, insertion 15.5 ps
-   over the 350 ps. On the latest sink's branch the slowest stages are the level-3 and level-2 trunk
-   buffers with the wires into them (68.7 and 54.5 ps at SS). A probe on run 027's extracted route that put BUFx24 in place
-   of BUFx16f on the three trunk buffers of that branch raised the latest latency to 373.4 ps,
-   since their larger inputs load the stage above: sizing alone does not close it.
+1. Timing. The layouts of the RTL at 28a1138 miss setup. The best routed result, run 027 (bank
+   channels `RETX_BANK_CHANNELS=1`, the trunk of ee0614f and the repair after global routing
+   `RETX_GRT_REPAIR=1`, five router iterations), reads -257.21 ps at SS (7,227 of 51,358
+   endpoints, TNS -493.4 ns), -3.78 ps at TT and hold -3.57 ps at FF in `signoff`'s `slack`
+   check. The channels and the repair took the global-route figure from -559.7 ps (run 026) to
+   -173.4 ps, since most of the gap between the tree and global routing lay on data nets that
+   route 1.5 to 3.4 times their Steiner length out of the 15 um channels between facing bank
+   pairs. Run 027's worst path is 50 cells of logic from `u_range_walker.job[64]` to the enable
+   of a copy of the walker's tag clock gate, with two wire-buffer stages and 62 ps of clock skew
+   against it (`runs/027-worst-path.txt`). The ECO round of `flow/eco.tcl` (`make eco`,
+   `RETX_ECO=1`, off by default and outside CI) repairs slew and hold on the routed database and
+   setup by resizing and threshold swaps, then routes every net again from the guides. It ran at
+   9b63478 (run 034) and at da0b8dc (run 035, a second round on run 034's route): hold met at
+   every corner and slew misses at SS down from 900 pins to 105, but the worst setup slack fell to -281.92
+   ps at SS and -78.32 ps at TT, on nets that the new route made slower
+   (`runs/035-second-eco-round.rst`). With the installed OpenROAD the router stops with DRT-1231
+   when it is given a routed database to carry on, in a new session (runs 029 and 035) or in the
+   routing session after an edit (probe of run 035), so each round routes every net again and
+   does not converge on the worst slack.
+2. Routing. `make signoff` caps detailed routing at its first iteration
+   (`DETAILED_ROUTE_END_ITERATION`), and no route has been run to convergence. Run 027 was routed
+   with iterations 0 to 4 (102,205 to 8,195 violations, 21 to 38 min an iteration on 12 threads),
+   and 7,697 of its 8,195 violations lay in the 10 um squares at the tops of the four bank
+   channels, where the legalizer packed the pair logic that global placement left outside the
+   channels to 54% and 61% of the area. Stacking that logic below the channel mouths (run 031,
+   `RETX_CHANNEL_DENSITY=0.25`) cleared the tops but moved the hot spots onto the stacks and
+   worsened setup, so the default stays 0. The wiring between the pair logic and the SRAM pins
+   along the channels is the next thing to address.
+3. Clock tree. The core clock's insertion is 365.5 ps at SS with 69.0 ps of skew (run 027, own
+   `clock_tree`), against the specification's 350 and 80 ps, and 358.2 ps after run 035's
+   reroute. On the latest sink's branch the slowest stages are the level-3 and level-2 trunk
+   buffers with the wires into them (68.7 and 54.5 ps at SS), and larger trunk buffers load the
+   stage above (a probe with BUFx24 read 373.4 ps), so sizing alone does not close it.
 4. Clock-gate enables and hold buffers. The worst endpoints are gate-copy enables, because a
    gate's clock pin stands one leaf stage ahead of the flops. Placement budgets that stage as
    ideal latency on the flops (`flow/leaf_budget.tcl`). Hold buffers on flop outputs that feed
    both the logic and the next scan input cost functional paths; isolating the scan inputs
-   first (run 021) gained 10 ps at the tree stage but lost 20 ps on global-route parasitics,
-   so it is not in the flow. The tree stage no longer repairs setup (c039e4a), since in run 017
-   that repair took most of 1 h 44 min and hold repair gave 100 ps of it back. Until d84e127
-   the flow constraints let the core-to-fabric max delay override the scan-enable multicycle,
-   so 136 scan-enable pins of the AHB registers failed in every flow report although no
-   sign-off mode times them. A max delay from `scan_en` to the fabric clock now gives them
-   the multicycle's nine core periods.
-5. PTO order. Arming is lazy and round-robin from the last connection armed, and an expiry can
-   run between two arming jobs, so two deadlines due together can be served highest first,
-   against the interface's lowest-first rule. The bench's `pto_order` case arms connection 3
-   ahead of connections 1 and 5, and the frozen RTL fails it in all four rounds (losses of 5
-   then 1). `make pto-order` runs it and fails. The case is not among the declared bench runs,
-   because `signoff` judges coverage and mutants only when every declared run passes. A
-   candidate fix, which arms the lowest waiting connection in the expiry's turn when every
-   expired connection is above it, passes the case, but in trials it let mutant 15
-   survive and made an expiry wait one arming job per lower-numbered connection still waiting,
-   so it is not in the frozen RTL.
-6. Size. The netlist of run 023 has 155,980 cells, buffers and ties aside, against the limit of 150,000
-   and the planned 50,000.
+   first (run 021) gained 10 ps at the tree stage but lost 20 ps on global-route parasitics, so
+   it is not in the flow.
+5. ACK turnaround. The requirements fix 10 cycles from a one-range ACK's registered input to
+   the record status and the connection's RTT updated. The RTL marks the status at edge 5 and
+   releases the largest's pointer at edge 10, but writes the connection-state word 18 edges
+   after the beat's transfer, or 20 behind a loss detector read (`make ack1-write`, every
+   measured ACK of the workload run, FIGURE ack1_write_cycles 18, which the target fails). The
+   write is not visible at the ports, so `bench_ack1_cycles` (41) is a bound from an RTT register
+   read, about 19 edges after the write. Meeting it needs the specification's planned schedule
+   (section ACK turnaround): the largest's record read from the walker's first stage with
+   priority, the connection state read in cycle 1 and a two-stage update with a bypass. Since
+   the port bound lies about 19 edges after the write, `bench_ack1_cycles` would stay over its
+   goal even then, while `make ack1-write` would pass.
+6. Size. The netlist of run 023 has 155,980 cells, buffers and ties aside, against the limit of
+   150,000 and the planned 50,000.
 7. Idle power. On run 023 the idle window draws 58.0% of the full-load standard-cell power
-   (14.80 of 25.52 mW), against the specification's 15%; run 015, before the clock gates of
-   28a1138, drew 62.9%. On run 015 about 95% of the idle figure is the core-clock
-   distribution, which runs whatever the logic does: the trunk's cluster and upper buffers
-   (8.2 mW of 16.6 mW), 3,373 clock-gate copies that stay on the trunk when closed (2.3 mW in
-   themselves and 3.5 mW of trunk switching at their clock pins), and the ungated flops with
-   their leaf drivers (4.8 mW) (`runs/015-idle-power.rst`). The estimate with the clock gates of
-   28a1138 on run 015's tree was 57%. Only gates in front of whole units at the top of the
-   trunk, an architecture change, come near 15% in that analysis; fewer gate copies is the
-   flow's share.
-8. Bench, RTL and mutant weaknesses found by probes and reading, not by a failing listed run:
-   assertions in the intake (slot invariants) and the walker fire at time 0 under random
-   initial values, because they are gated by the registered reset; a connection marked as
-   stalled when descriptor room drops between the housekeeping pick and its read is only
-   released by a later walker free; housekeeping decides a quiet retire from a row read before
-   its mark is granted; a record that arrives during its own connection's evaluation is made
-   due at once instead of armed; the rebuild run's held-queue case works out the queue position
-   from the count of descriptors sent, so it assumes no earlier clear. Survivor 26 is
-   equivalent (a 4-bit sum compared with 3 does not depend on bit 1). Survivor 3 adds a write,
-   in idle cycles, to a free entry that is rewritten before it is counted, because the walker
-   fills lane 0 first. Survivor 23 (`stalled[24]` held at 0) only shifts requeue and retire
-   timing of connections 25 to 31 by a few cycles, which the specification does not fix.
-   Survivor 2 needs a second loss candidate six below the largest, which the packet threshold
-   leaves no room for under the port contracts. These three rest on reading the RTL, not on a
-   proof. The bench now keeps the builder's contract in its fills (the `workload`
-   run failed with seed 5 before, a fault of the bench), holds the builder while the rebuild
-   queue wraps, and catches mutant 15 in all four arming rounds of the `window` run.
-9. Throughput of the loss detector. One serial engine needs about 14 cycles per ACK frame, so
-   frames faster than that queue in the ACK buffer. The rate that the design review names for
-   its ACK test (one every two cycles) is not sustained.
+   (14.80 of 25.52 mW), against the specification's 15%. On run 015 about 95% of the idle figure
+   is the core-clock distribution, which runs whatever the logic does: the trunk's cluster and
+   upper buffers (8.2 mW of 16.6 mW), 3,373 clock-gate copies that stay on the trunk when closed
+   (2.3 mW in themselves and 3.5 mW of trunk switching at their clock pins), and the ungated
+   flops with their leaf drivers (4.8 mW) (`runs/015-idle-power.rst`). Only gates in front of
+   whole units at the top of the trunk, an architecture change, come near 15% in that analysis.
+8. Weaknesses found by probes and reading, not by a failing listed run:
+   - assertions in the intake (slot invariants) and the walker fire at time 0 under random
+     initial values, because they are gated by the registered reset;
+   - a connection with waiting records but none at its base is marked as stalled and released
+     only by a later walker free, and no case checks whether anything else can move its oldest
+     slot;
+   - an expiry that reads the ring while a frame of its connection is open reads only the two
+     oldest candidates below the largest, so a third ack-eliciting record past its loss delay is
+     left to the frame's last beat and reported there, which the Deadlines table does not say;
+   - a record that arrives during its own connection's evaluation is made due at once instead of
+     armed;
+   - the rebuild run's held-queue case works out the queue position from the count of
+     descriptors sent, so it assumes no earlier clear;
+   - the bench's model is sized for 32 connections, so the 64-connection build is not simulated;
+   - no case reaches a fabric request raised after waiting for the previous acknowledge to fall
+     (at 1.111 ns the acknowledge always falls first), and CLEAR tests the range on its [5:0]
+     field alone, so a write of 64 + c clears connection c;
+   - an expiry can still start at the edge after a frame's first beat when its flag was
+     registered at that beat's edge, because the time base reached the deadline two edges
+     earlier; the hold-off case sweeps the frame from two edges before the deadline to one after;
+   - a connection waiting for its first PTO arming moves its first PTO by the difference when
+     GRANULARITY or MAX_ACK_DELAY is written meanwhile, and the PTO shift is evaluated at 34
+     bits, so a `pto_base` of 2^28 or more with a large shift wraps instead of saturating;
+   - the detector's job time has no upper bound: probe jobs at 9cb198e took 10 to 31 cycles, with
+     the RTT wait and the walker's mark grant behind most of the spread;
+   - a frame still in a deep ACK buffer when its connection's clear completes and new records
+     arrive is checked against the new `next_pn` and may be taken instead of dropped;
+   - the specification's claim that the loss detector gets at least one cycle in four on the
+     connection-state port looks wrong, since an RTT sample holds the port for 8 cycles;
+   - the intake's count of used places reads 33 for one cycle when a lost record at the base is
+     queued while used is 32 (probe at fd938b4), which the window check and the ring-full flag
+     do not act on.
+   - mutants: at 2b1a445 the directed runs catch 25 of 30 (bar 26) and 16 of 20 in control. Of
+     the five survivors, 3 (an idle write to the pointer store's next entry, which the next push
+     overwrites) and 27 (bit 1 of a sum compared with 3, which the comparison does not read)
+     change no port by reading of the RTL; 15 (the reset value of the arming pointer), 23 (bit 2
+     of the loss delay in a re-armed loss deadline, whose early expiry finds nothing and re-arms
+     and whose late one stays inside the 100-cycle bound) and 24 (`stalled` never set, which
+     moves only housekeeping timing) found no case under the specification's rules. None of this
+     is proved.
+9. Throughput of the loss detector. One serial engine takes at least 10 cycles a job, and in a
+   burst of one-beat frames a probe at 9cb198e saw one evaluation every 12 cycles, so frames
+   faster than that queue in the ACK buffer. The rate that the design review names for its ACK
+   test (one every two cycles) is not sustained.
+10. Layout of the repaired RTL. Run 036 placed the RTL of 5838d40 with the flow's defaults:
+    setup -78.9 ps at SS after the placement repair (TNS -146.4 ns, 5,394 endpoints), against
+    -51.6 ps and TNS -8.4 ns for run 027, with most violating endpoints in the record intake
+    (3,734), the ACK buffer (822) and the walker (815) (`runs/036-repaired-rtl-placement.rst`).
+    Its tree stage stopped on a fabric-clock buffer over the SRAM row, which the tree stage now
+    moves (b9f7921). Run 037 lays out the RTL of 2b1a445 from synthesis and RUN037_STATUS.
+    Routing, the hand-off views, the project's own checks and a sign-off run of the repaired RTL
+    have not been made, so every layout row of the status table except those naming runs 036 and
+    037 describes the RTL at 28a1138. The ECO round (`flow/eco.tcl` with
+    `flow/scan_out_buffers.tcl`) stays in the tree for a routed database, off by default and
+    outside CI; it last ran at da0b8dc (run 035).
 
 ## Required tools
 
@@ -277,24 +259,25 @@ It runs `signoff run signoff/retx_slice.toml --only lock,design,bench,coverage,m
 through placement on the trimmed platform (`make place`, which ends with setup repair),
 `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl`.
 `FLOW_THREADS` (default 8) sets every thread count of the flow, since runs repeat exactly only
-at a fixed one. From a clean clone of 0bf4808 it took 61 minutes (3,649 s) alone on the machine, and
-115 minutes for 2aa65b0 beside a sign-off run, and 88 minutes (5,263 s) for e4b124d beside a
-detailed route, 120 minutes (7,178 s) for 5b040ed, mostly alone (its placement repair ran
-single-threaded for 48 minutes), 121 minutes (7,230 s) for d653f2c beside an ECO round's
-detailed route at 12 threads, 72 minutes (4,346 s) for 9b63478 beside the same round's repair, and 60 minutes (3,592 s)
-for f6accce beside a sign-off run, inside the 180-minute bound but not the 20
-minutes aimed at. `make signoff` builds everything that is
-missing, from synthesis through the clock tree, routing (detailed routing capped at its first
-iteration, `DETAILED_ROUTE_END_ITERATION`), the ECO round on the routed database if `RETX_ECO=1` (`make eco`,
-`flow/eco.tcl`, off by default, item 1), GDS and SPEF, then runs the full `signoff run` and,
+at a fixed one. From a clean clone it took 60 minutes (3,592 s) for f6accce beside a sign-off
+run and CI_TIME_TEXT, inside the 180-minute bound but not the 20 minutes aimed at.
+
+`make signoff` builds everything that is missing, from synthesis through the clock tree, routing
+(detailed routing capped at its first iteration, `DETAILED_ROUTE_END_ITERATION`), the ECO round
+on the routed database if `RETX_ECO=1`, GDS and SPEF, then runs the full `signoff run` and,
 beside it, the project's own checks (`doc/signoff.rst`, `make own-checks`), and fails if any of
-them fails. Run 023 took 5 h 51 min from an empty build folder to the verdict in one invocation at 12 flow threads and 12 sign-off jobs, sharing the machine with a CI run and other flow runs.
-Since e4b124d the global-route stage also repairs (`RETX_GRT_REPAIR=1`), which took it from
-44 min (run 023) to 1 h 54 min (run 027), so the same invocation needed about 7 hours. With `RETX_ECO=1` the ECO round adds a second detailed
-route with iterations 0 to 3 (`RETX_ECO_ROUTE_ITERATIONS`), which took run 034's round 2 h 38 min at 12 threads, 1 h 27 min of it the route,
-so synthesis to a verdict no longer fits in one working session; each
-stage keeps its result, and a later invocation starts from the first stage whose inputs changed. `make pto-order`
-runs the PTO order case of item 5, which fails on the frozen RTL. Other targets: `make bench`, `make function`, `make own-checks`, `make model` (Murphi
-models, outside CI), `make synth`, `make floorplan`, `make place`, `make place-report`, `make cts`,
-`make grt`, `make route`, `make eco`, `make finish`, `make views`, `make drop`, `make bumps`, `make picture`,
+them fails. Run 023 took 5 h 51 min from an empty build folder to the verdict at 12 flow threads
+and 12 sign-off jobs. Since e4b124d the global-route stage also repairs, which took it from
+44 min (run 023) to 1 h 54 min (run 027), and the ECO round adds a second detailed route (2 h 38
+min for run 034's round at 12 threads), so synthesis to a verdict no longer fits in one working
+session. Each stage keeps its result, and a later invocation starts from the first stage whose
+inputs changed (by checksum).
+
+`make ack1-write` runs the workload with a probe inside the slice and prints the edge of each
+measured one-range ACK's RTT write (item 5); it fails on the present RTL. `make pto-order` runs
+the PTO order case alone. Other targets: `make bench`, `make function`, `make own-checks`, `make
+model` (Murphi models, outside CI), `make synth`, `make floorplan`, `make place`, `make
+place-report`, `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make views`
+(GDS, netlist, LEF, Liberty at three corners, SPEF, and an SDC for each mode,
+`retx_slice_func.sdc` and `retx_slice_shift.sdc`), `make drop`, `make bumps`, `make picture`,
 `make route-picture`.
