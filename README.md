@@ -235,7 +235,7 @@ Open, in order:
     -51.6 ps and TNS -8.4 ns for run 027, with most violating endpoints in the record intake
     (3,734), the ACK buffer (822) and the walker (815) (`runs/036-repaired-rtl-placement.rst`).
     Its tree stage stopped on a fabric-clock buffer over the SRAM row, which the tree stage now
-    moves (b9f7921). Run 037 lays out the RTL of 2b1a445 from synthesis and RUN037_STATUS.
+    moves (b9f7921). Run 037 lays out the RTL of 2b1a445 from synthesis at 8 threads; it was still running when this was written.
     Routing, the hand-off views, the project's own checks and a sign-off run of the repaired RTL
     have not been made, so every layout row of the status table except those naming runs 036 and
     037 describes the RTL at 28a1138. The ECO round (`flow/eco.tcl` with
@@ -260,7 +260,7 @@ through placement on the trimmed platform (`make place`, which ends with setup r
 `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl`.
 `FLOW_THREADS` (default 8) sets every thread count of the flow, since runs repeat exactly only
 at a fixed one. From a clean clone it took 60 minutes (3,592 s) for f6accce beside a sign-off
-run and CI_TIME_TEXT, inside the 180-minute bound but not the 20 minutes aimed at.
+run, inside the 180-minute bound but not the 20 minutes aimed at.
 
 `make signoff` builds everything that is missing, from synthesis through the clock tree, routing
 (detailed routing capped at its first iteration, `DETAILED_ROUTE_END_ITERATION`), the ECO round
