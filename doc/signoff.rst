@@ -120,7 +120,7 @@ Latest figures
 ==============
 
 The latest final database is run 023's, a ``make signoff`` from a clean clone
-of d84e127 in one invocation, of the frozen RTL at the fixed outline, with
+of d84e127 in one invocation, of the RTL at 28a1138 at the fixed outline, with
 detailed routing capped at its first iteration and parasitics extracted by the
 flow.
 
