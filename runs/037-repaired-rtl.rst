@@ -35,3 +35,70 @@ is packed at the top of its channel, as in run 027.
 
 In the tree stage the fabric-clock step of b9f7921 moved no buffer (FLW-1019: 0 buffers), and
 the stage's legalization passed.
+
+Where the placed misses are
+---------------------------
+
+Failing endpoints at SS after the placement repair, grouped by path (a report session on a copy
+of the placed database with the flow's derates and leaf budget, which gives the flow's -149.0 ps
+and TNS -95,647 ps; run 036's figures from the same script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Endpoints
+     - Worst (ps)
+     - TNS (ns)
+     - Run 036 worst / TNS
+   * - walker byte report into the report gate's enable
+     - 6
+     - -149.0
+     - -0.3
+     - -78.9 / -0.1
+   * - walker ACK stage 1 (``stage2_top_distance``, ``frame_largest``)
+     - 168
+     - -102.9
+     - -4.8
+     - -67.0 / -9.1
+   * - intake window check to commit and ``rec_ready``, and the slot flags behind it
+     - 1,452
+     - -94.2
+     - -43.7
+     - -49.9 / -6.0
+   * - walker RTT sample (``sample_latest``)
+     - 8
+     - -91.6
+     - -0.3
+     - -60.5 / -0.2
+   * - intake lookup multiplexer (``lookup_*``)
+     - 154
+     - -90.2
+     - -6.0
+     - -55.7 / -2.6
+   * - walker and detector marks into the intake's slot flags
+     - 1,064
+     - -79.6
+     - -22.2
+     - -68.2 / -83.9
+   * - walker job loop (``job``, ``remaining``)
+     - 284
+     - -77.0
+     - -15.3
+     - -61.4 / -8.7
+
+The worst path (38 cells over 269 um, so logic rather than wire) runs from a bank lane register
+through the size select and three chained 24-bit sums of the walker's byte report to the non-zero
+test of its report enable; no repair touched it. Before the repair runs 036 and 037 are alike
+(-379.1 and -372.6 ps), and the repair, which works on the worst 5% of endpoints, cleared
+different groups in each, so the order of the groups is not stable between runs. The slot flags
+of the intake carry about 66 ns of the TNS. Three repairs lengthened failing paths, by reading of
+the cell chains: the base-advance term of 7206a19 is a fourth operand of the window sums, the
+arming term of 9feea86 steers the intake's lookup multiplexer, and the oldest-first read of
+7172159 makes the second lane and the job's end wait for the first lane.
+
+Changes that these paths suggest, none made: a report enable from non-zero flags of the addends
+instead of their sums (no latency); the base-advance term registered at stage 1; a tag bit in
+place of the lane select on the RTT sample; registered one-hot selects for the lookup
+multiplexer; a mark request raised without reducing the masks; and registered remaining-record
+flags for the job's end.
