@@ -102,3 +102,11 @@ instead of their sums (no latency); the base-advance term registered at stage 1;
 place of the lane select on the RTT sample; registered one-hot selects for the lookup
 multiplexer; a mark request raised without reducing the masks; and registered remaining-record
 flags for the job's end.
+
+The tree stage
+--------------
+
+The tree stage took 32 minutes. After the tree and its hold repair (4,913 hold buffers, 780
+buffers in 183 nets from the slew repair) the flow reads setup -290.8 ps at SS (TNS -492,058 ps)
+and hold +9.2 ps, against -336.7 ps (TNS -310,784 ps), 4,839 hold buffers and +10.0 ps for run
+027.

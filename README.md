@@ -259,8 +259,8 @@ It runs `signoff run signoff/retx_slice.toml --only lock,design,bench,coverage,m
 through placement on the trimmed platform (`make place`, which ends with setup repair),
 `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl`.
 `FLOW_THREADS` (default 8) sets every thread count of the flow, since runs repeat exactly only
-at a fixed one. From a clean clone it took 60 minutes (3,592 s) for f6accce beside a sign-off
-run, inside the 180-minute bound but not the 20 minutes aimed at.
+at a fixed one. From a clean clone it took 48 minutes (2,906 s) for 32fe4b8 beside a layout run
+at 8 threads, inside the 180-minute bound but not the 20 minutes aimed at.
 
 `make signoff` builds everything that is missing, from synthesis through the clock tree, routing
 (detailed routing capped at its first iteration, `DETAILED_ROUTE_END_ITERATION`), the ECO round
