@@ -77,7 +77,7 @@ mutants) and run 036 are of the repaired RTL.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells (planned about 50,000) | at most 150,000, buffers and ties aside | 155,980 (169,507 after synthesis); repaired RTL: 165,895 after synthesis | 023 at d84e127, sign-off `size`; 036 at 8bffc57, synthesis report |
+| Cells (planned about 50,000) | at most 150,000, buffers and ties aside | 155,980 (169,507 after synthesis); the repaired RTL: 153,030 (166,195 after synthesis) | 023 at d84e127, sign-off `size`; 037 at 2b1a445, `signoff --only size` |
 | Macro area | at least 15,600 um2 | 15,601 um2 | 023, sign-off `goals` |
 | Utilization of the scan-inserted netlist | 50% | 50.1% of the core (cells 20,722 um2, macros 15,601 um2) | 023 (own `utilization`) |
 | Die area | at most 75,000 um2 (goal) | 74,969 um2 (335.34 x 223.56 um, fixed since d11c409); run 019 had 75,151 um2 | 023, sign-off `goals` |
@@ -177,8 +177,8 @@ Open, in order:
    priority, the connection state read in cycle 1 and a two-stage update with a bypass. Since
    the port bound lies about 19 edges after the write, `bench_ack1_cycles` would stay over its
    goal even then, while `make ack1-write` would pass.
-6. Size. The netlist of run 023 has 155,980 cells, buffers and ties aside, against the limit of
-   150,000 and the planned 50,000.
+6. Size. The synthesized netlist of the repaired RTL (run 037) has 153,030 cells, buffers and
+   ties aside, against the limit of 150,000 and the planned 50,000 (run 023: 155,980).
 7. Idle power. On run 023 the idle window draws 58.0% of the full-load standard-cell power
    (14.80 of 25.52 mW), against the specification's 15%. On run 015 about 95% of the idle figure
    is the core-clock distribution, which runs whatever the logic does: the trunk's cluster and
