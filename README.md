@@ -215,6 +215,9 @@ Open, in order:
      arrive is checked against the new `next_pn` and may be taken instead of dropped;
    - the specification's claim that the loss detector gets at least one cycle in four on the
      connection-state port looks wrong, since an RTT sample holds the port for 8 cycles;
+   - `make drop`, the floorplan's own drop estimate, stops with DPL-0036 in its quick placement of
+     the floorplan database (seen at 0d19e5c), and without that step with PSM-0069 on VDD, so
+     the bump feed points of the fixed outline have no drop figure;
    - the intake's count of used places reads 33 for one cycle when a lost record at the base is
      queued while used is 32 (probe at fd938b4), which the window check and the ring-full flag
      do not act on.
