@@ -72,8 +72,8 @@ commits from run 023's netlist, read by the flow's reports, a global-route probe
 `clock_tree` check; run 027's routed database was also read by six checks of `signoff`
 (`signoff run --only`, `runs/027-channels-trunk-grt-repair.rst`), run 034's by three
 (`runs/034-eco-sizing.rst`) and run 035's by five (`runs/035-second-eco-round.rst`), which is not
-a sign-off run. Runs 023 to 035 laid out the RTL at 28a1138; the RTL figures (bench, coverage,
-mutants) and run 036 are of the repaired RTL.
+a sign-off run. Runs 023 to 035 laid out the RTL at 28a1138. The RTL figures (bench, coverage,
+mutants, the ACK turnaround) and runs 036 and 037 are of the repaired RTL.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -127,7 +127,13 @@ layout check.
 
 Open, in order:
 
-1. Timing. The layouts of the RTL at 28a1138 miss setup. The best routed result, run 027 (bank
+1. Timing. Placed, the repaired RTL misses setup by more than the RTL at 28a1138 did: -149.0 ps
+   with TNS -95.6 ns after the placement repair (run 037), against -51.6 ps and TNS -8.4 ns for
+   run 027. The intake's slot flags carry about 66 ns of that TNS, behind the window check and
+   the walker's and detector's marks, and three repairs lengthened failing paths (the intake's
+   base-advance term, the detector's arming term on the lookup multiplexer and the walker's
+   oldest-first read). `runs/037-repaired-rtl.rst` groups the misses and lists RTL changes that
+   would shorten them, none made yet. The layouts of the RTL at 28a1138 miss setup too. The best routed result, run 027 (bank
    channels `RETX_BANK_CHANNELS=1`, the trunk of ee0614f and the repair after global routing
    `RETX_GRT_REPAIR=1`, five router iterations), reads -257.21 ps at SS (7,227 of 51,358
    endpoints, TNS -493.4 ns), -3.78 ps at TT and hold -3.57 ps at FF in `signoff`'s `slack`
