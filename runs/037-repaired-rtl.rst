@@ -110,3 +110,15 @@ The tree stage took 32 minutes. After the tree and its hold repair (4,913 hold b
 buffers in 183 nets from the slew repair) the flow reads setup -290.8 ps at SS (TNS -492,058 ps)
 and hold +9.2 ps, against -336.7 ps (TNS -310,784 ps), 4,839 hold buffers and +10.0 ps for run
 027.
+
+Checks of the synthesized netlist
+---------------------------------
+
+``signoff run --only size`` reads 153,030 cells, buffers and ties aside, against 150,000 (run
+023: 155,980). ``signoff run --only gatesim`` passes every one of the twelve declared runs on the
+synthesized netlist from three random starts and from all ones (12 of 13 items); the thirteenth
+item, the final netlist, errs because this run has no routed database yet::
+
+   synth/test=faults_walker pass passes from seed1, seed2, seed3, ones
+   synth/test=faults_detector pass passes from seed1, seed2, seed3, ones
+   final/build error files.odb: there is no file build/flow/results/asap7/retx_slice/base/6_final.odb
