@@ -87,9 +87,9 @@ CI with the bench, and the mutant bar is not met yet.
        detector cycle on the connection-state port, and the largest
        acknowledged in registers.
      - ``+test=workload``, a frame every 8 cycles with one range a beat, so
-       beats back to back, after a loss burst. Frames faster than one per
-       14 cycles queue behind the loss detector (the specification, section
-       Deadlines)
+       beats back to back, after a loss burst. Frames faster than the loss
+       detector's jobs (at least 10 cycles each) queue behind it (the
+       specification, section Deadlines)
    * - R7
      - With ``scan_en`` held at 1 in the flow, no timing passes through the
        gates, so shift paths between gated flops get no hold repair (-6 ps at
