@@ -18,7 +18,8 @@ queue at the west edge, the ACK buffer at the east edge and the connection-state
 south-east corner. The dark spots at the tops of the four channels between facing banks are
 where the pairs' logic was legalized, and where 7,697 of the 8,195 violations that the router
 left after five iterations lie (item 2). Run 023's capped route is in `runs/023-routed.png`.
-No layout of the present RTL has been routed yet (item 10).
+No layout of the present RTL has been routed yet (item 10). Its placement (run 037) is in
+`runs/037-placed.png`, with the pair logic packed at the channel tops as in run 027.
 
 **The design is not signed off.** The RTL was repaired up to 2b1a445 for eleven faults that
 simulation from the ports showed (next section), and the ACK turnaround misses its RTT part
