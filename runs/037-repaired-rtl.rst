@@ -122,3 +122,7 @@ item, the final netlist, errs because this run has no routed database yet::
    synth/test=faults_walker pass passes from seed1, seed2, seed3, ones
    synth/test=faults_detector pass passes from seed1, seed2, seed3, ones
    final/build error files.odb: there is no file build/flow/results/asap7/retx_slice/base/6_final.odb
+
+The own ``reset_known`` check on the synthesized netlist::
+
+   reset_known: PASS 40 control bits known in every sample, through 400 core cycles after reset

@@ -101,7 +101,7 @@ mutants, the ACK turnaround) and runs 036 and 037 are of the repaired RTL.
 | Flops behind clock gates | at least 90% | 95.3% of 23,115 flops | 023 (own `cell_mix`) |
 | No shape on V7, M8, V8, M9 | none | none | 023 (own `gds_layers`) |
 | Scan shift through every chain | all 17 | 17 chains, 23,115 flops | 023 (own `scan_shift`) |
-| Control outputs known after reset | all | 40 control bits known | 023 (own `reset_known`) |
+| Control outputs known after reset | all | 40 control bits known; the repaired RTL's synthesized netlist: 40 known | 023 and 037 (own `reset_known`) |
 | Gate-level simulation of the synthesized and routed netlists | every run passes | every run passes (18 of 18 items); the repaired RTL's synthesized netlist: all 12 runs pass from three random starts and from all ones, its final netlist not built yet | 023, sign-off `gatesim`; 037, `signoff --only gatesim` |
 | RTL against the routed netlist | equivalent | equivalent with scan_en = 0 (6 of 6 items) | 023, sign-off `rtl` |
 | One-range ACK to record status and RTT written (`bench_ack1_cycles`) | at most 10 cycles | RTT write at edge 18 (`ack1_write_cycles`); the port bound that the bench prints is 41; the largest's pointer leaves at 10 (`ack1_release_cycles`) (item 5) | `make ack1-write` and `make function` at 246563a |
