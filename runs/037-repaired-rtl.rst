@@ -111,6 +111,36 @@ buffers in 183 nets from the slew repair) the flow reads setup -290.8 ps at SS (
 and hold +9.2 ps, against -336.7 ps (TNS -310,784 ps), 4,839 hold buffers and +10.0 ps for run
 027.
 
+Global routing
+--------------
+
+The global-route stage took 2 h 23 min at 8 threads, 2 h of it in the setup and hold repair. The
+global route has no overflow (2,193,825 um, 57.7% of M2 and 45.6% of M3 used).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 037
+     - Run 027
+   * - Slew repair after global routing
+     - 243 nets, 431 buffers
+     - 272 nets, 456 buffers
+   * - Setup at the start of the timing repair
+     - -422.4 ps (8,183 endpoints)
+     - -405.8 ps (7,808 endpoints)
+   * - Setup at the end of the timing repair (its own report)
+     - -170.1 ps (7,177 endpoints, TNS of the endpoints -364,416 ps)
+     - -153.9 ps (6,823 endpoints)
+   * - Hold repair after global routing
+     - 890 endpoints, 1,050 buffers
+     - 852 endpoints, 945 buffers
+
+The repair resized 2,572 cells (2,058 of them threshold swaps), inserted 203 buffers and cloned
+16 cells. Its worst endpoint at the end is the enable of a copy of the walker's report clock gate
+(``u_range_walker.u_report_gate.u_icg_copy3/ENA``), the same group as after placement. The
+global-route probe of runs 024 to 028 was not run on this database.
+
 Checks of the synthesized netlist
 ---------------------------------
 
