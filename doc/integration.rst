@@ -169,6 +169,6 @@ the hand-off views above.
 
 The README reports the routed layouts that the flow has produced and lists
 every target against its measured figure, naming the run and commit behind
-each. None of them is signed off. The full sign-off run ends SIGNOFF OPEN, and
-the checks run on later routed databases end SIGNOFF PARTIAL, each with its
-open checks listed.
+each. None of them is signed off. The full sign-off run of the latest layout
+(run 037) has failing checks, timing, routing, DRC, LVS and the comparison of
+the RTL with the routed netlist among them, each listed in the README.

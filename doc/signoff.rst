@@ -119,10 +119,10 @@ unknown value, only a wrong one.
 Latest figures
 ==============
 
-The latest final database is run 023's, a ``make signoff`` from a clean clone
-of d84e127 in one invocation, of the RTL at 28a1138 at the fixed outline, with
-detailed routing capped at its first iteration and parasitics extracted by the
-flow.
+The latest final database is run 037's, the RTL of 2b1a445 laid out from
+synthesis with the flow's defaults, detailed routing with iterations 0 to 4 and
+parasitics extracted by the flow. The checks ran with ``make own-checks`` beside
+the full sign-off run at 8d1638b.
 
 .. list-table::
    :header-rows: 1
@@ -133,27 +133,27 @@ flow.
      - result
    * - ``scan_shift.sh``
      - ``6_final.v`` with its chain list
-     - PASS, 17 chains, 23,115 flops
+     - PASS, 17 chains, 23,176 flops
    * - ``reset_known.sh``
      - ``1_2_yosys.v`` of the same run
      - PASS, 40 control bits known for 400 cycles after reset
    * - ``clock_tree.sh``
      - ``6_final.odb`` with ``6_final.spef``
-     - FAIL, at SS 506.1 ps insertion and 194.8 ps skew in both modes
-       (388.0 ps and 171.2 ps at FF); worst clock-pin slew 236.7 ps at SS,
+     - FAIL, at SS 397.8 ps insertion and 109.4 ps skew in both modes
+       (289.6 ps and 94.5 ps at FF); worst clock-pin slew 182.3 ps at SS,
        with no SDC limit
    * - ``cell_mix.py``
      - ``6_final.v``
-     - PASS, 95.3% of 23,115 flops gated (limit 90%), SLVT 8.8% of 185,693
+     - PASS, 95.1% of 23,176 flops gated (limit 90%), SLVT 9.3% of 184,828
        cells
    * - ``power_ratio.sh``
      - ``6_final.v`` with ``6_final.spef``
-     - FAIL, 14.80 mW idle against 25.52 mW at full load (58.0%, limit
-       15%), windows 826 to 11,260 ns and 12,094 to 14,874 ns, all 669,400
+     - FAIL, 15.67 mW idle against 26.41 mW at full load (59.3%, limit
+       15%), windows 826 to 11,725 ns and 12,546 to 15,326 ns, all 665,241
        pins annotated
    * - ``gds_layers.py``
      - ``6_final.gds``
-     - PASS, no shape on V7, M8, V8 or M9 among its 37 layers
+     - PASS, no shape on V7, M8, V8 or M9
    * - ``utilization.tcl``
      - ``2_1_floorplan.odb`` against the core of ``6_final.odb``
-     - PASS, 50.1% of a core of 72,573 um2 (the fixed outline)
+     - PASS, 49.9% of the core (the fixed outline)

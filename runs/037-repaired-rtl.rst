@@ -141,6 +141,139 @@ The repair resized 2,572 cells (2,058 of them threshold swaps), inserted 203 buf
 (``u_range_walker.u_report_gate.u_icg_copy3/ENA``), the same group as after placement. The
 global-route probe of runs 024 to 028 was not run on this database.
 
+Detailed routing and finishing
+------------------------------
+
+The global route was detail-routed with ``DETAILED_ROUTE_END_ITERATION=4`` at 12 threads
+(``make finish FLOW_THREADS=12 DETAILED_ROUTE_END_ITERATION=4``, 1 h 55 min for the route, 29.6
+GB peak, 2 h 13 min with fill, the final report and GDS). The router's count (DRT-0199):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Run 037
+     - Time
+     - Run 027
+   * - 0
+     - 107,523
+     - 16 min (after 5 min of pin access)
+     - 102,205
+   * - 1
+     - 40,106
+     - 16 min
+     - 34,182
+   * - 2
+     - 36,571
+     - 14 min
+     - 31,081
+   * - 3
+     - 14,019
+     - 31 min
+     - 10,105
+   * - 4
+     - 12,162
+     - 28 min
+     - 8,195
+
+Of the 12,162 markers left, 11,413 lie at y 150 to 160 um, in the tops of the four bank
+channels (x 90, 140, 190 and 230 to 250 um), as in run 027: end-of-line keep-outs 4,997 (M2
+1,905, M3 1,325, M4 1,039), shorts 2,748 (M2 1,021, M3 968, M4 460), corner spacing 1,345, metal
+spacing 1,078. The flow's final report (extracted parasitics) reads setup -253.4 ps (TNS
+-524,679 ps) and hold -49.0 ps (TNS -528 ps), against -257.2 ps and -2.6 ps for run 027.
+``runs/037-routed.png`` is the routed design (``make route-picture``).
+
+``make views FLOW_THREADS=2`` wrote every hand-off view of this run in 15 minutes: GDS, netlist,
+LEF abstract, Liberty at the slow, typical and fast corners (each from a session of its own),
+both SPEF files and the SDC of each mode (``retx_slice_func.sdc``, ``retx_slice_shift.sdc``).
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran the full ``signoff run`` on this
+run's results at 8d1638b (RTL of 2b1a445), with the project's own checks beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 037
+     - Run 027 (``--only``) or 023 (full)
+   * - ``slack``, setup
+     - -253.4 ps at SS (7,314 of 51,604 endpoints, TNS -524.7 ns), ``u_ack_buffer.head_conn[5]`` to ``u_record_intake.lookup_held[2]``; met at TT and FF
+     - -257.21 ps at SS (7,227 endpoints, TNS -493.4 ns), -3.78 ps at TT (027)
+   * - ``slack``, hold
+     - met at SS; -25.6 ps at TT (3 endpoints), -49.0 ps at FF (96), from ``u_record_intake.g_pool[2].entry_word[21]`` into a record bank's ``wd_in[21]``
+     - -3.57 ps at FF (28 endpoints) (027)
+   * - ``electrical``
+     - 813 pins over the slew limit at SS (worst 0.813 ns), 280 at TT, 320 at FF; capacitance within limits
+     - 900, 318 and 349 (027)
+   * - ``clocks``
+     - fails: port register skew 58.8 ps at SS against 55.55 ps (5 of 795 port registers, ``u_record_intake.g_conn[14].held_q[29]``)
+     - passes (027)
+   * - ``drc``
+     - 3 of 19 items pass; 681 markers in 12 rules (M4.S.2 158, M5.S.2 144, M3.S.6 130, M2.S.6 114, M4.AUX.3 60 and smaller), on 157 of 782 windows
+     - 214 markers (027)
+   * - ``lvs``
+     - 65 shorts, VDD to VSS among them
+     - 83 shorts (027)
+   * - ``rtl``
+     - fails: 4 of 6 items pass; 5,411 registers' next states differ and 2,129 registers are not matched (the whole ACK buffer among them), 72 bank macro inputs differ
+     - passes (023)
+   * - ``size``
+     - 153,030 cells, buffers and ties aside (limit 150,000)
+     - 155,980 (023)
+   * - ``mutants``
+     - 25 of 30 (83.3%), 16 of 20 in control
+     - passes (023, on the RTL of 28a1138)
+   * - ``gatesim``
+     - 24 of 24 items pass (synthesized and final netlists, every declared run, four starts)
+     - 18 of 18 (023)
+   * - ``equiv``, ``grid``, ``ir``, ``power``, ``parasitics``, ``corners``, ``macros``, ``exceptions``, ``constrained``, ``sdc``, ``placement``, ``structure``, ``crossings``, ``bench``, ``coverage``, ``design``, ``lock``
+     - pass
+     - pass (023)
+
+The ``rtl`` failure is not understood yet. Its register matching finds one register of the final
+netlist with no partner (``u_loss_detector.kind[2]``: synthesis recoded the three-valued job kind
+as one-hot) and 30 RTL registers with none (bits of ``u_range_walker.job_largest_other``, whose 32
+bits hold one of two alternating patterns, so synthesis merged them); the differing registers lie
+in the loss detector (1,308), the walker (1,054) and the record intake (3,049). The synthesized and
+final netlists agree (``equiv`` passes), and both pass every declared bench run from four starts
+(``gatesim``), so no functional fault of the netlist has been seen; the RTL of 28a1138 passed
+``rtl`` on run 023. The check's points file was read, its logs give no more.
+
+The project's own checks (``make own-checks``) on this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 037
+     - Run 023
+   * - ``scan_shift``
+     - PASS, 17 chains, 23,176 flops
+     - PASS, 23,115 flops
+   * - ``reset_known``
+     - PASS, 40 control bits known
+     - PASS
+   * - ``clock_tree``
+     - FAIL, 397.8 ps insertion and 109.4 ps skew at SS (limits 350 and 80)
+     - FAIL, 506.1 and 194.8 ps; run 027 365.5 and 69.0 ps
+   * - ``cell_mix``
+     - PASS, 95.1% of 23,176 flops gated, SLVT 9.3% of 184,828 cells
+     - PASS, 95.3%, 8.8%
+   * - ``power_ratio``
+     - FAIL, 15.67 mW idle against 26.41 mW at full load, 59.3% (limit 15%)
+     - FAIL, 58.0%
+   * - ``gds_layers``
+     - PASS, no shape on V7, M8, V8 or M9
+     - PASS
+   * - ``utilization``
+     - PASS, 49.9% of the core
+     - PASS, 50.1%
+
+No ECO round ran on this route: the round of ``flow/eco.tcl`` last ran at da0b8dc (run 035).
+
 Checks of the synthesized netlist
 ---------------------------------
 

@@ -289,3 +289,11 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - not routed
      - not run
      - 165,895 cells after synthesis; 172,475 placed, 53% utilization
+   * - `037 <037-repaired-rtl.rst>`_ the repaired RTL (2b1a445) with the flow's defaults, from synthesis to GDS and the views; full sign-off run at 8d1638b
+     - detailed route, iterations 0 to 4; fill, final report and GDS; ``make signoff``
+     - -149.0 placed; -170.1 at the end of the repair after global routing; -253.4 at SS routed (``slack``)
+     - -95,647 placed; -524,700 routed at SS (7,314 endpoints)
+     - +9.2 after the tree; -25.6 at TT and -49.0 at FF routed (``slack``)
+     - 0
+     - 107,523 after iteration 0, 12,162 after iteration 4; ``drc`` 681 markers, ``lvs`` 65 shorts; ``electrical`` 813 slew pins at SS
+     - 166,195 cells after synthesis, 153,030 by ``size``; 49.9% utilization
