@@ -240,7 +240,13 @@ bits hold one of two alternating patterns, so synthesis merged them); the differ
 in the loss detector (1,308), the walker (1,054) and the record intake (3,049). The synthesized and
 final netlists agree (``equiv`` passes), and both pass every declared bench run from four starts
 (``gatesim``), so no functional fault of the netlist has been seen; the RTL of 28a1138 passed
-``rtl`` on run 023. The check's points file was read, its logs give no more.
+``rtl`` on run 023. The check's points file was read, its logs give no more. One reading, not
+tested: ``job_largest_other`` has no reset, so from an arbitrary start its RTL bits are free while
+the netlist's merged bits are equal, and the one-hot job kind has codes that the binary one lacks;
+a comparison from matching start states can then see next states that differ only outside the
+states that the design reaches, and the bank addresses, which the walker's read slot selects, and
+everything read through them would follow. The register came with the oldest-first read of
+7172159, after run 023.
 
 The project's own checks (``make own-checks``) on this run:
 

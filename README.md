@@ -243,7 +243,13 @@ Open, in order:
     one of two alternating patterns and were merged by synthesis, with no netlist partner. The
     final netlist is equivalent to the synthesized one (`equiv`), and both pass every declared
     bench run from four starts (`gatesim`), so no functional fault of the netlist has been seen.
-    The cause has not been found. The RTL at 28a1138 passed the check on run 023.
+    The cause has not been found. One reading, not tested: `job_largest_other` has no reset, so
+    from an arbitrary start its RTL bits are free while the netlist's merged bits are equal, and
+    the one-hot job kind likewise has codes that the RTL's binary one lacks, so a comparison from
+    matching start states can see next states that differ only outside the states that the
+    design reaches; the bank addresses and everything read through them would follow. The RTL at
+    28a1138, before the oldest-first read that added `job_largest_other`, passed the check on run
+    023.
 
 ## Required tools
 
