@@ -191,7 +191,13 @@ Sign-off
 --------
 
 ``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` ran the full ``signoff run`` on this
-run's results at 8d1638b (RTL of 2b1a445), with the project's own checks beside it.
+run's results at 8d1638b (RTL of 2b1a445), with the project's own checks beside it. It took
+1 h 58 min, most of it in the ``routing`` check, and ended::
+
+    SIGNOFF FAIL retx_slice (not signed off): 18 passed; failed: rtl, clocks; open: mutants, size, routing, drc, lvs, slack, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``rtl`` and ``clocks`` had no pending row when the run started; both have one now. Power at the
+sign-off corner is 92.44 mW. The figures are in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +223,12 @@ run's results at 8d1638b (RTL of 2b1a445), with the project's own checks beside 
    * - ``lvs``
      - 65 shorts, VDD to VSS among them
      - 83 shorts (027)
+   * - ``routing``
+     - 4 of 45 items pass; 12,181 markers with 2,772 shorts (end-of-line keep-outs 4,997, corner spacing 1,345)
+     - 4 of 44 items, 8,195 markers with 1,663 shorts (027)
+   * - ``goals``
+     - 4 of 5 items pass; ``bench_ack1_cycles`` 41 against 10
+     - 5 of 5 (023)
    * - ``rtl``
      - fails: 4 of 6 items pass; 5,411 registers' next states differ and 2,129 registers are not matched (the whole ACK buffer among them), 72 bank macro inputs differ
      - passes (023)

@@ -295,5 +295,5 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - -95,647 placed; -524,700 routed at SS (7,314 endpoints)
      - +9.2 after the tree; -25.6 at TT and -49.0 at FF routed (``slack``)
      - 0
-     - 107,523 after iteration 0, 12,162 after iteration 4; ``drc`` 681 markers, ``lvs`` 65 shorts; ``electrical`` 813 slew pins at SS
+     - 107,523 after iteration 0, 12,162 after iteration 4; ``routing`` 12,181 markers (2,772 shorts), ``drc`` 681 markers, ``lvs`` 65 shorts; ``electrical`` 813 slew pins at SS; SIGNOFF FAIL (``rtl``, ``clocks``)
      - 166,195 cells after synthesis, 153,030 by ``size``; 49.9% utilization

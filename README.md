@@ -25,7 +25,8 @@ simulation from the ports showed (next section), and the ACK turnaround misses i
 sign-off run read it (`make signoff` on its results at 8d1638b, `runs/037-repaired-rtl.rst`).
 It reads setup -253.4 ps at SS, hold -49.0 ps at FF, 12,162 router markers, 681 DRC markers and
 65 shorts, and two checks that passed before now fail: `rtl` (item 11) and `clocks` (port
-register skew 3.2 ps over). Every failing check has a row in `signoff/pending`. The figures of
+register skew 3.2 ps over). The run ended SIGNOFF FAIL, since those two had no pending row
+when it started. Every failing check now has a row in `signoff/pending`. The figures of
 runs 023 to 035 come from the RTL at 28a1138, before the repairs. Run 023 was a `make signoff`
 of d84e127 from a clean clone in one invocation, and runs 024 to 035 changed the flow after it
 on run 023's netlist. The ECO rounds of runs 034 and 035 repaired hold and most slew misses on
@@ -80,14 +81,14 @@ The RTL figures (bench, coverage, mutants, the ACK turnaround) are of the repair
 | Global-route overflow | 0 | 0 | 037 |
 | Setup, routed and extracted | 0 ps at SS, TT and FF | -253.4 ps at SS (7,314 of 51,604 endpoints, TNS -524.7 ns), met at TT and FF; run 027: -257.21 ps at SS, -3.78 ps at TT | 037, sign-off `slack`; 027, `signoff --only slack` |
 | Hold, routed and extracted | 0 ps | met at SS, -25.6 ps at TT (3 endpoints), -49.0 ps at FF (96 endpoints, into a record bank's write data); run 027: -3.57 ps at FF | 037, sign-off `slack`; 027 |
-| Detailed routing | no violation | 12,162 router markers after iterations 0 to 4, 11,413 of them at the tops of the bank channels; run 027: 8,195 | 037, router |
+| Detailed routing | no violation | 12,162 router markers after iterations 0 to 4, 11,413 of them at the tops of the bank channels; the `routing` check: 4 of 45 items pass, 12,181 markers with 2,772 shorts; run 027: 8,195 router markers | 037, router and sign-off `routing` |
 | DRC | no violation | 3 of 19 items pass, 681 markers in 12 rules on 157 of 782 windows; run 027: 214 markers | 037, sign-off `drc`; 027 |
 | LVS | no short or open | 65 shorts, VDD to VSS among them; run 027: 83 | 037, sign-off `lvs`; 027 |
 | Slew and capacitance | within the library limits | 813 pins over the slew limit at SS (worst 0.813 ns), 280 at TT, 320 at FF, capacitance within limits; run 027: 900 at SS; after run 035's ECO rounds on run 027's route: 105 | 037, sign-off `electrical`; 027, 035 |
 | Core-clock insertion, skew | 350 ps, 80 ps at SS | 397.8 ps and 109.4 ps; run 027: 365.5 and 69.0 ps | 037 (own `clock_tree`); 027 |
 | Port register clock skew | at most 55.55 ps | 58.8 ps at SS, 5 of 795 port registers over; run 027 passed | 037, sign-off `clocks`; 027 |
 | Static IR drop per rail | at most 3% | passes with the bump feed points of the fixed outline | 037, sign-off `ir` |
-| Power at the sign-off corner | figure only | sign-off `power` passes (4 of 4 items); run 023: 91.43 mW | 037; 023 |
+| Power at the sign-off corner | figure only | 92.44 mW; run 023: 91.43 mW | 037, sign-off `power` |
 | Idle to full-load standard-cell power | at most 15% | 59.3% (15.67 mW idle, 26.41 mW full load); run 023: 58.0% | 037 (own `power_ratio`) |
 | SLVT share | at most 28% | 9.3% of 184,828 cells | 037 (own `cell_mix`) |
 | Flops behind clock gates | at least 90% | 95.1% of 23,176 flops | 037 (own `cell_mix`) |
@@ -104,7 +105,7 @@ The RTL figures (bench, coverage, mutants, the ACK turnaround) are of the repair
 | Line and branch coverage | at least 90% | 99.00% lines (2,083 of 2,104), 96.77% branches (870 of 899) | `make function` at 246563a |
 | Mutants caught | at least 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), 16 of 20 control (80%); the five survivors in `signoff/pending` | `make function` at 246563a; 037 sign-off `mutants` |
 | Protocol models | no error | both pass, seven broken variants fail | 218e69f |
-| Full `signoff run` | SIGNOFF PASS | not signed off: on run 037 `size`, `mutants`, `slack`, `electrical`, `drc`, `lvs`, `clocks` and `rtl` fail, each with its pending row, and 17 checks pass; run 023: SIGNOFF OPEN, 20 passed | 037 at 8d1638b; 023 at d84e127 |
+| Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 18 passed; failed `rtl` and `clocks`, which had no pending row when the run started and have one now; open `mutants`, `size`, `routing`, `drc`, `lvs`, `slack`, `electrical` and `goals` (`bench_ack1_cycles`); run 023: SIGNOFF OPEN, 20 passed | 037 at 8d1638b (1 h 58 min, 12 jobs), figures in `runs/signoff.csv`; 023 at d84e127 |
 
 The slice is one flat level, so the flat timing check across a hierarchy does not apply.
 
