@@ -1043,10 +1043,14 @@ module range_walker
   assign launch_ok = push_room & report_room & sample_room;
   assign lane_mask = job.base[0] ? 32'hAAAA_AAAA : 32'h5555_5555;
 
-  // The largest's place by age, and the ages of the other bank parity, are loaded with the job, so
-  // that no subtraction sits in front of the picks
+  // The largest's place by age, and the parity of that age, are loaded with the job, so that no
+  // subtraction sits in front of the picks. The ages of the other bank parity are decoded from one
+  // bit rather than held in 32 flops that synthesis would merge.
   logic [31:0] job_largest_by_age;
+  logic        job_largest_odd;
   logic [31:0] job_largest_other;
+
+  assign job_largest_other = job_largest_odd ? 32'h5555_5555 : 32'hAAAA_AAAA;
 
   // Slots of the job's connection still waiting in the write pool, by age
   logic [31:0] pool_slots;
@@ -1149,13 +1153,12 @@ module range_walker
     if (job_pop) begin
       job <= job_entry[job_read];
       job_largest_by_age <= rotate_up(32'd1, job_entry[job_read].largest_slot - job_entry[job_read].base);
-      job_largest_other <= (job_entry[job_read].largest_slot[0] ^ job_entry[job_read].base[0]) ? 32'h5555_5555
-                                                                                                : 32'hAAAA_AAAA;
+      job_largest_odd <= job_entry[job_read].largest_slot[0] ^ job_entry[job_read].base[0];
     end else if (job_direct) begin
       job <= job_new;
       // Only an ACK job reads its largest first, so the stage 4 fields serve every direct job
       job_largest_by_age <= rotate_up(32'd1, stage4_sample_slot - stage4_base);
-      job_largest_other <= (stage4_sample_slot[0] ^ stage4_base[0]) ? 32'h5555_5555 : 32'hAAAA_AAAA;
+      job_largest_odd <= stage4_sample_slot[0] ^ stage4_base[0];
     end
   end
 
