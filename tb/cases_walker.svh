@@ -272,6 +272,65 @@ task automatic walker_wait_on_full_queue(int a, int offset);
   drain(40000);
 endtask
 
+// Frames of `others` connections wait in the ACK buffer behind the loss detector's evaluations, since
+// each leaves the record below its largest in flight. One frame of c over its records 0 to 5 joins
+// them just before a CLEAR of c, and the builder hands in new records 0 to 7 of c as soon as
+// CLEAR_STATUS shows the clear done. The old frame must be dropped whole, and no new record may leave
+// on rel_.
+task automatic walker_clear_behind_frames(int c, int others, int rounds);
+  longint gaps[4];
+  longint ranges[4];
+  logic [23:0] fresh[$];
+  longint frames_before;
+  longint acked_before;
+  longint frames_total;
+  logic [31:0] accepted;
+  logic [31:0] dropped;
+  gaps = '{0, 0, 0, 0};
+  ranges = '{0, 0, 0, 0};
+  clear_quiet(c);
+  send_records(c, 6, 1);
+  for (int k = 0; k < others; k++)
+    send_records(k, 2, 1);
+  wait_units(4);
+  for (int r = 0; r < rounds; r++)
+    for (int k = 0; k < others; k++)
+      queue_beat(k, 1, 1, builder_next[k] - 1, 0, 1, gaps, ranges, 0);
+  wait_beats();
+
+  // The model takes a frame at its transfer, so its counts for the frame of c are taken back
+  frames_before = model.counters.ack_frames;
+  acked_before = model.counters.packets_acked;
+  queue_beat(c, 1, 1, 5, 0, 1, gaps, '{5, 0, 0, 0}, 0);
+  wait_beats();
+  model.counters.ack_frames = frames_before;
+  model.counters.packets_acked = acked_before;
+  model.counters.ack_frames_dropped++;
+  clear_quiet(c);
+
+  walker_watch_start();
+  send_records(c, 8, 1);
+  for (longint pn = 0; pn < 8; pn++)
+    fresh.push_back(model.record_at(c, pn).buffer);
+
+  // wait until every frame has left the ACK path
+  frames_total = model.counters.ack_frames + model.counters.ack_frames_dropped;
+  for (int i = 0; i < 100; i++) begin
+    reg_read(12'h088, accepted);
+    reg_read(12'h08C, dropped);
+    if (longint'(accepted) + longint'(dropped) >= frames_total)
+      break;
+  end
+  settle(40);
+  walker_watch = 0;
+  foreach (fresh[pn])
+    if (walker_release_count(fresh[pn]) != 0)
+      fail($sformatf("clear behind %0d frames: new record %0d of conn %0d released by a frame from before the clear",
+                     others * rounds, pn, c));
+  ack_span(c, 0, 7, 0);
+  settle(40);
+endtask
+
 task automatic run_faults_walker();
   directed_setup();
 
@@ -305,6 +364,10 @@ task automatic run_faults_walker();
   configure(40, 4000, 8);
   for (int offset = 0; offset <= 12; offset += 4)
     walker_wait_on_full_queue(CONNECTIONS - 1, offset);
+
+  // a frame of a connection still in the ACK buffer when the connection's clear completes
+  walker_clear_behind_frames(20, 19, 3);
+  drain(20000);
 
   directed_setup();
   drain(20000);
