@@ -861,7 +861,11 @@ Queue entries carry a one-bit epoch that toggles with each clear of their
 connection, so an entry queued before the clear is recognised and discarded as
 it reaches the head of the queue, which is the entry behind the descriptor
 presented on ``rbd_``. ``CLEAR_STATUS.busy`` is 1 from the write until the last
-such entry has left the queue and the state above is reset.
+such entry has left the queue and the state above is reset. It also stays 1
+until every ACK frame of the connection that has transferred on ``ack_`` has
+left the ACK buffer and the walker, so each such frame meets the clear in
+progress and is dropped. A parser that goes on sending frames of the connection
+therefore keeps the clear busy.
 
 A ``CLEAR`` write while busy, or of a number at or above ``CONNECTIONS``, gets
 an ERROR response and has no effect.

@@ -71,6 +71,7 @@ module range_walker
   input  logic [31:0]                  clear_mark_mask,
   output logic                         clear_mark_grant,
   output logic                         walker_idle,
+  output logic                         clear_frames_pending,
 
   // loss detector marks, evaluations and PTO count reset
   input  logic                         detector_mark_request,
@@ -818,6 +819,8 @@ module range_walker
     .gated_clk(owed_clock)
   );
 
+  logic [CONNECTIONS-1:0] clearing_frames;
+
   for (genvar c = 0; c < CONNECTIONS; c++) begin : g_owed
     logic       frame_here;
     logic       evaluated_here;
@@ -837,6 +840,7 @@ module range_walker
     assign frame_arrived = arrive_valid & (arrive_conn == 6'(c));
     assign evaluation_pending[c] = (outstanding != 4'd0) | (queued_frames != 8'd0) | frame_arrived;
     assign frame_passed = stage4_valid & stage4_last & stage4_done & (stage4_conn == 6'(c)) & (queued_frames != 8'd0);
+    assign clearing_frames[c] = ((queued_frames != 8'd0) | frame_arrived) & (clearing_conn == 6'(c));
 
     always_ff @(posedge owed_clock) begin
       if (!rst_n) begin
@@ -860,6 +864,22 @@ module range_walker
       end
     end
   end
+
+  // Frames of the clearing connection in the buffer or the stages
+  // The drop test at a first beat sees only a clear still in progress, so the clear waits until
+  // every frame of its connection that reached the port has left stage 4. The registered flag lags
+  // by a cycle, and a first beat in the port register this cycle is added to it directly.
+  logic clear_frames_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_frames_held <= 1'b0;
+    end else begin
+      clear_frames_held <= clearing & (|clearing_frames);
+    end
+  end
+
+  assign clear_frames_pending = clear_frames_held | (clearing & arrive_valid & (arrive_conn == clearing_conn));
 
   // Evaluations owed by the loss detector, at most its FIFO of eight. The limit acts on the frame's
   // last beat before it takes a job place, so the walker never stops behind it and the detector's

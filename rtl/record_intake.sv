@@ -100,6 +100,7 @@ module record_intake
   output logic [31:0]                  clear_mark_mask,
   input  logic                         clear_mark_grant,
   input  logic                         walker_idle,
+  input  logic                         clear_frames_pending,
 
   // counters
   output logic                         inc_records_accepted,
@@ -575,7 +576,7 @@ module record_intake
           end
         end
         default: begin
-          if (walker_idle & (queued[clear_index] == 6'd0)) begin
+          if (walker_idle & ~clear_frames_pending & (queued[clear_index] == 6'd0)) begin
             clear_state <= CLEAR_IDLE;
             clear_done <= 1'b1;
           end

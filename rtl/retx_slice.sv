@@ -173,6 +173,7 @@ module retx_slice
   logic [31:0] clear_mark_mask;
   logic        clear_mark_grant;
   logic        walker_idle;
+  logic        clear_frames_pending;
 
   // ACK beats
   logic         arrive_valid;
@@ -313,6 +314,7 @@ module retx_slice
     .clear_mark_mask     (clear_mark_mask),
     .clear_mark_grant    (clear_mark_grant),
     .walker_idle         (walker_idle),
+    .clear_frames_pending(clear_frames_pending),
     .inc_records_accepted(inc_records_accepted),
     .inc_records_refused (inc_records_refused)
   );
@@ -414,6 +416,7 @@ module retx_slice
     .clear_mark_mask       (clear_mark_mask),
     .clear_mark_grant      (clear_mark_grant),
     .walker_idle           (walker_idle),
+    .clear_frames_pending  (clear_frames_pending),
     .detector_mark_request (detector_mark_request),
     .detector_mark_evaluation (detector_mark_evaluation),
     .detector_mark_conn    (detector_mark_conn),
