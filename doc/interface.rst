@@ -430,6 +430,8 @@ resource, or says that the order is free and what each order gives.
        ``ACK_FRAMES_DROPPED``.
    * - CLEAR of c while an ACK frame of c is still in the ACK buffer
      - The frame is dropped whole and counted in ``ACK_FRAMES_DROPPED``.
+       ``busy`` stays 1 until the frame has left the ACK buffer and the
+       walker.
    * - CLEAR of c while the walker handles records of c
      - From the cycle the clear reaches the core, the walker releases them
        quietly on ``rel_``. There are no bytes, no ``PACKETS_ACKED`` or
