@@ -222,6 +222,63 @@ task automatic loss_deadline_in_open_frame(int c, int offset, int middle);
   settle(20);
 endtask
 
+// A GRANULARITY write started `lag` cycles before the first ack-eliciting record of a cleared
+// connection c is offered, so that it reaches the core around the record's acceptance and its PTO
+// arming. With INITIAL_RTT 100 and MAX_ACK_DELAY 0, a connection without a sample has a PTO of
+// 100 + 200 units whether GRANULARITY is `earlier` or `later` (both at most 200). The loss must
+// therefore come 300 units after the record's time, and within 100 cycles of the time base reaching
+// that deadline.
+task automatic granularity_write_at_arming(int c, logic [31:0] earlier, logic [31:0] later, int lag);
+  ahb_request request;
+  longint pn;
+  longint deadline;
+  longint reached;
+  longint expiries;
+  longint rebuilt;
+
+  clear_quiet(c);
+  configure(100, earlier, 0);
+  rbd_percent = 0;
+  pn = builder_next[c];
+  directed_records.push_back('{rec: make_record(c, builder_next[c]++, 1), not_before: cycle + lag, rebuilt: 0});
+  request = request_of(12'h014, 1, later);
+  bench_state::ahb_queue.push_back(request);
+  while (directed_records.size() > 0 || offering)
+    step(1);
+  ahb_wait(request);
+  if (request.error || request.aborted)
+    fail("AHB write of 014 got ERROR");
+  model.granularity = later;
+  deadline = model.record_at(c, pn).send_time + 300;
+  if (model.deadline_low[c] != deadline)
+    fail($sformatf("bench: conn %0d PTO deadline %0d, expected %0d", c, model.deadline_low[c], deadline));
+
+  expiries = model.counters.pto_expiries;
+  reached = -1;
+  for (int i = 0; i < 8 * 600 && model.counters.pto_expiries == expiries; i++) begin
+    if (reached < 0 && now >= deadline)
+      reached = cycle;
+    step(1);
+  end
+  if (model.counters.pto_expiries == expiries)
+    fail($sformatf("conn %0d: no PTO loss within 600 units of the record (GRANULARITY %0d to %0d, lag %0d)",
+                   c, earlier, later, lag));
+  else if (reached >= 0 && cycle - reached > 100)
+    fail($sformatf("conn %0d: PTO loss at time %0d, %0d cycles after its deadline %0d (GRANULARITY %0d to %0d, lag %0d)",
+                   c, now, cycle - reached, deadline, earlier, later, lag));
+
+  // acknowledge the rebuilt packet
+  configure(40, 4, 8);
+  rbd_percent = 100;
+  for (int i = 0; i < 3000 && (model.lost_list[c].size() != 0 || handshakes.size() != 0 ||
+                               rebuilt_ready.size() != 0 || offering); i++)
+    step(1);
+  rebuilt = builder_next[c] - 1;
+  wait_units(2);
+  ack_span(c, rebuilt, rebuilt, 0);
+  settle(20);
+endtask
+
 task automatic run_faults_detector();
   int fresh[$];
   int holding[$] = '{0, 1, 5};
@@ -258,6 +315,10 @@ task automatic run_faults_detector();
   directed_setup();
   for (int offset = -1; offset <= 3; offset++)
     loss_deadline_in_open_frame(3, offset, 4);
+
+  // a GRANULARITY write between a record's acceptance and its PTO arming, swept over that window
+  for (int lag = 0; lag <= 9; lag++)
+    granularity_write_at_arming(20, 150, 1, lag);
 
   drain(20000);
   check_byte_sums();
