@@ -725,7 +725,10 @@ Arming goes round the connections from the last one armed. A connection that
 waits for its arming counts as expired from its record time plus GRANULARITY
 plus MAX_ACK_DELAY, the shortest PTO that it can have, and its expiry job then
 arms it, so deadlines due together are served lowest-numbered first even when
-arming lags.
+arming lags. The sum is the one in force when the record is accepted, and the
+PTO still runs from the record time. If a second write comes while a connection
+still waits with the sum from before the first, records accepted meanwhile keep
+the first write's sum until that connection is armed.
 A job takes at least 10 core cycles, and longer when it has to wait for the
 connection lookup, a bank, the connection-state SRAM or the walker, each of
 which serves other requests ahead of the detector (see Port claims). A

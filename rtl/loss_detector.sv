@@ -152,16 +152,48 @@ module loss_detector
   // The shortest PTO any connection can have, GRANULARITY + MAX_ACK_DELAY with the PTO's saturation.
   // A connection waiting to be armed holds its record time plus this lead as its deadline.
   logic [32:0] lead_sum;
+  logic [31:0] lead_configured;
   logic [31:0] arm_lead;
   logic [31:0] arm_deadline;
 
   assign lead_sum = {1'b0, granularity} + {1'b0, max_ack_delay};
 
   always_ff @(posedge clk) begin
-    arm_lead <= (lead_sum >= 33'h0_4000_0000) ? 32'h4000_0000 : lead_sum[31:0];
+    lead_configured <= (lead_sum >= 33'h0_4000_0000) ? 32'h4000_0000 : lead_sum[31:0];
   end
 
   assign arm_deadline = arm_time + arm_lead;
+
+  // Lead generations. The arming job takes the record time back as the deadline minus the lead that
+  // built it, so a configuration write must not change that lead under a waiting connection. Each
+  // waiting connection keeps the generation of its lead, and the previous lead is kept beside the
+  // current one. A new lead is taken on only once no connection waits with the previous one.
+  logic [CONNECTIONS-1:0] arm_generation;
+  logic [CONNECTIONS-1:0] waiting_previous;
+  logic                   lead_generation;
+  logic [31:0]            lead_previous;
+  logic                   lead_change;
+  logic                   lead_clock;
+
+  assign lead_change = (lead_configured != arm_lead) & (waiting_previous == '0);
+
+  clock_gate u_lead_gate (
+    .clk      (clk),
+    .enable   (lead_change | ~rst_n),
+    .scan_en  (scan_en),
+    .gated_clk(lead_clock)
+  );
+
+  always_ff @(posedge lead_clock) begin
+    if (!rst_n) begin
+      lead_generation <= 1'b0;
+      arm_lead <= lead_configured;
+    end else begin
+      lead_generation <= ~lead_generation;
+      lead_previous <= arm_lead;
+      arm_lead <= lead_configured;
+    end
+  end
 
   // Evaluation FIFO
   localparam int EVALUATIONS = 8;
@@ -248,6 +280,9 @@ module loss_detector
   logic [1:0]    job_mode;
   logic [2:0]    job_pto_count;
   logic [31:0]   job_deadline;
+  logic          job_generation;
+  logic          job_opening;
+  logic [31:0]   job_lead;
   logic [31:0]   marked_since;
   logic          count_now;
   logic          arm_instead;
@@ -529,6 +564,7 @@ module loss_detector
   );
 
   always_ff @(posedge job_clock) begin
+    job_opening <= start;
     if (start) begin
       kind <= start_evaluate ? JOB_EVALUATE : (start_expire ? JOB_EXPIRE : JOB_ARM);
       conn <= start_conn;
@@ -574,6 +610,13 @@ module loss_detector
       job_mode <= mode[conn_index(start_conn)];
       job_pto_count <= pto_count[conn_index(start_conn)];
       job_deadline <= deadline[conn_index(start_conn)];
+      job_generation <= arm_generation[conn_index(start_conn)];
+    end
+    // The lead is taken in the job's first cycle. Up to that edge the job's connection waits with its
+    // generation, which holds its lead in place, and a change at the start edge only moves that lead
+    // to lead_previous.
+    if (job_opening) begin
+      job_lead <= (job_generation == lead_generation) ? arm_lead : lead_previous;
     end
     if (state == ENGINE_ROW) begin
       row_next_pn <= lookup_next_pn[4:0];
@@ -723,7 +766,7 @@ module loss_detector
         keep_pto <= oldest_valid & (oldest_slot != newest_slot);
         pto_from <= job_time;
       end else if (kind == JOB_ARM) begin
-        pto_from <= job_deadline - arm_lead;
+        pto_from <= job_deadline - job_lead;
       end else begin
         keep_pto <= newest_valid & ~(candidate_valid[0] & (newest_slot == candidate_slot[0]))
                   & ~(candidate_valid[1] & (newest_slot == candidate_slot[1]));
@@ -862,6 +905,7 @@ module loss_detector
     );
 
     logic [31:0] deadline_q;
+    logic        generation_q;
     logic [1:0]  mode_q;
     logic [2:0]  count_q;
 
@@ -883,16 +927,19 @@ module loss_detector
       end
     end
 
-    // No reset on the deadline because it is only read in the time-threshold, PTO and arming modes
+    // No reset on the deadline or its lead generation, because they are only read in the
+    // time-threshold, PTO and arming modes
     always_ff @(posedge gated_clock) begin
       if (arm_here) begin
         deadline_q <= arm_deadline;
+        generation_q <= lead_generation;
       end else if (commit_here) begin
         deadline_q <= commit_deadline;
       end
     end
 
     assign deadline[c] = deadline_q;
+    assign arm_generation[c] = generation_q;
     assign mode[c] = mode_q;
     assign pto_count[c] = count_q;
 
@@ -926,6 +973,7 @@ module loss_detector
     end
 
     assign arm_waiting[c] = (mode[c] == MODE_ARM) & ~clearing_late[c];
+    assign waiting_previous[c] = (mode[c] == MODE_ARM) & (arm_generation[c] != lead_generation);
   end
 
 endmodule
