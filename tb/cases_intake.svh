@@ -82,4 +82,73 @@ task automatic run_cases_intake();
   // ring full while the base moves over freed slots, the records swept against the frame
   for (int delay = 0; delay <= 24; delay += 2)
     ring_full_during_advance(15, delay, 10);
+
+  // lost records queued from the base, alone and while the builder fills the window
+  queued_from_base(15, 0);
+  queued_from_base(15, 1);
+endtask
+
+// Twenty records of c, one every two cycles, then one frame that acknowledges the top three, so the
+// packet threshold loses the other seventeen. They are queued from the base, two a cycle, while no
+// descriptor of c is taken, and each leaves the span as it joins the queued count, so used does not
+// rise. Without `fill` no record follows, used stays at 20 or below and the flag must stay low. With
+// it the builder numbers a packet at every low sample of the flag from the frame on and hands it in
+// three cycles later. Each of those records must be taken, and the flag may be 1 only once the case
+// has handed in 24 records or more.
+task automatic queued_from_base(int c, bit fill);
+  longint base;
+  longint wanted[$];
+  int numbered;
+  int samples_high;
+  int early_high;
+  longint early_used;
+
+  if (model.used_upper(c) != 0)
+    fail($sformatf("queued from the base: conn %0d starts with %0d places used", c, model.used_upper(c)));
+  base = builder_next[c];
+  for (int i = 0; i < 20; i++)
+    directed_records.push_back('{rec: make_record(c, builder_next[c]++, 1), not_before: cycle + 2 * i, rebuilt: 0});
+  while (directed_records.size() > 0 || offering)
+    step(1);
+  step(5);
+
+  hold_descriptor_conn = c;
+  queue_beat(c, 1, 1, base + 19, 0, 1, '{0, 0, 0, 0}, '{2, 0, 0, 0}, 0);
+  wait_beats();
+
+  numbered = 0;
+  samples_high = 0;
+  early_high = 0;
+  early_used = 0;
+  for (int t = 0; t < 60; t++) begin
+    if (rec_ring_full[c]) begin
+      samples_high++;
+      if (model.next_pn[c] - base < FULL_MARK) begin
+        early_high++;
+        early_used = model.next_pn[c] - base;
+      end
+    end else if (fill && numbered < 16 && numbered_unsent(c) < 4) begin
+      directed_records.push_back('{rec: make_record(c, builder_next[c]++, 1), not_before: cycle + 3, rebuilt: 0});
+      flag_kept[directed_records[directed_records.size() - 1].rec.buffer] = 1;
+      numbered++;
+    end
+    step(1);
+  end
+  if (early_high != 0)
+    fail($sformatf("queued from the base (fill %0d): rec_ring_full[%0d] is 1 at %0d samples with at most %0d places used",
+                   fill, c, early_high, early_used));
+  if (fill && samples_high == 0)
+    fail($sformatf("queued from the base: rec_ring_full[%0d] never rose", c));
+  reg_expect(12'h084, 32'(model.counters.records_refused), "RECORDS_REFUSED after records queued from the base");
+  hold_descriptor_conn = -1;
+
+  // acknowledge everything, the rebuilt packets too
+  for (int i = 0; i < 3000 && (model.lost_list[c].size() != 0 || handshakes.size() != 0 ||
+                               rebuilt_ready.size() != 0 || offering); i++)
+    step(1);
+  wait_units(2);
+  ackable(c, 0, wanted);
+  queue_frame(c, wanted, 0, 4, 0, 0);
+  wait_beats();
+  settle(40);
 endtask
