@@ -241,6 +241,7 @@ module record_intake
   // Last commit, forwarded to a record of the same connection right behind it
   logic [61:0] last_next_pn;
   logic [5:0]  last_span;
+  logic [5:0]  last_queued;
 
   logic        commit;
   logic        accept;
@@ -306,12 +307,16 @@ module record_intake
 
   // Effective window, with the previous commit forwarded. Both span copies were taken before the
   // base moved a slot at the edge that loaded stage 2, which stage2_advanced records, so every use
-  // of the span takes that slot off. The queued count is read fresh, since a commit never changes it.
+  // of the span takes that slot off. A record queued from the base moves from the span to the
+  // queued count in one edge, so we forward the queued count along with the span. A span and a
+  // count read at different edges would count that record twice.
   logic [61:0] window_next_pn;
   logic [5:0]  window_span;
+  logic [5:0]  window_queued;
 
   assign window_next_pn = stage2_forward ? last_next_pn : stage2_next_pn;
   assign window_span = stage2_forward ? last_span : stage2_span;
+  assign window_queued = stage2_forward ? last_queued : stage2_queued;
 
   // Distance to the next number, valid only within +-255. The decision is made for both window
   // sources (forwarded and read) and chosen after, so that the forward flag does not fan out ahead
@@ -365,7 +370,7 @@ module record_intake
                                    stage2_span, stage2_advanced, stage2_queued);
   assign check_forward = window_check(stage2_pn[6:0], stage2_pending, last_next_pn[6:0], stage2_pn[61:7] == last_next_pn[61:7],
                                       stage2_high_minus == last_next_pn[61:7], stage2_high_plus == last_next_pn[61:7],
-                                      last_span, stage2_advanced, stage2_queued);
+                                      last_span, stage2_advanced, last_queued);
   assign check = stage2_forward ? check_forward : check_read;
   assign conn_blocked = ~stage2_in_range | (clearing & (clearing_conn == stage2_conn));
   assign accept_new = check.accept_new;
@@ -383,6 +388,7 @@ module record_intake
     if (stage2_valid) begin
       last_next_pn <= accept_new ? pn_plus_one : window_next_pn;
       last_span <= window_span + span_delta - {5'd0, stage2_advanced};
+      last_queued <= window_queued;
     end
   end
 
@@ -738,6 +744,7 @@ module record_intake
     logic        clear_here;
     logic        retire_here;
     logic        advance;
+    logic [1:0]  enqueued;
     logic [4:0]  base_slot;
     logic [31:0] occupied;
     logic [31:0] commit_mask;
@@ -791,11 +798,14 @@ module record_intake
     assign advance = (span_q != 6'd0) & ~occupied[base_slot];
     assign advancing[c] = advance;
 
-    assign span_next = span_q + (commit_here ? span_delta : 6'd0) + {5'd0, number_here} - {5'd0, advance};
-    assign queued_next = queued_q + (free_here ? {4'd0, enqueue_count} : 6'd0) - {5'd0, number_here} - {5'd0, discard_here};
+    // A queued record leaves the span in the edge that queues it, so used does not change
+    assign enqueued = free_here ? enqueue_count : 2'd0;
+    assign span_next = span_q + (commit_here ? span_delta : 6'd0) + {5'd0, number_here} - {5'd0, advance}
+                     - {4'd0, enqueued};
+    assign queued_next = queued_q + {4'd0, enqueued} - {5'd0, number_here} - {5'd0, discard_here};
 
     assign window_enable = commit_here | number_here | discard_here | largest_here | advance | clear_here
-                         | (free_here & (enqueue_count != 2'd0)) | retire_here | ~rst_n;
+                         | (enqueued != 2'd0) | retire_here | ~rst_n;
 
     clock_gate u_window_gate (
       .clk      (clk),
@@ -892,9 +902,11 @@ module record_intake
     end
 
     // Slot invariants: a record only lands on a free or pending slot, a mark only takes a slot in
-    // flight or waiting, and the walker only frees slots it was given
+    // flight or waiting, the walker only frees slots it was given, and a queued record lies inside
+    // the span
     always_comb begin
       if (rst_n) begin
+        assert ({1'b0, span_q} >= {6'd0, advance} + {5'd0, enqueued});
         if (commit_here) begin
           assert ((commit_mask & occupied & ~(held_q & aux_q & ~in_flight_q)) == 32'd0);
         end
