@@ -272,6 +272,108 @@ task automatic walker_wait_on_full_queue(int a, int offset);
   drain(40000);
 endtask
 
+// A frame of `a` in five beats of one pair each (its top 29 to 25, then gap 0 and range 4 four
+// times) and a CLEAR of `a` that reaches the core while the frame is open. The write is handed to
+// the bus just after a fabric edge and the first beat `offset` core cycles after that edge, or the
+// write -offset cycles later. `spacing` idle cycles between the beats let the walker finish each
+// beat before the next arrives. The frame is dropped from the clear on, and the next frame, of `b`,
+// must report its own bytes alone. With `settled`, records 0 to 24 of `a` are acknowledged before
+// the frame, so the clear finds no record of `a` left to walk, and `b` holds three records of which
+// the top two are acknowledged. The frame of `b` then opens with a beat that marks nothing (its
+// largest again) and takes the third record in its second beat. The caller sets a long granularity
+// for this, which keeps the time threshold off that third record while it waits.
+task automatic walker_clear_in_frame(int a, int b, int spacing, int offset, bit settled);
+  longint gaps[4];
+  longint ranges[4];
+  longint top;
+  longint own_bytes;
+  longint seen_before;
+  longint acked_model;
+  longint lost_model;
+  int own_count;
+  logic [31:0] acked_before;
+  logic [31:0] lost_before;
+  logic [31:0] acked_after;
+  logic [31:0] lost_after;
+  string what;
+
+  what = $sformatf("clear of conn %0d in its frame (spacing %0d, offset %0d)", a, spacing, offset);
+  if (settled)
+    what = {what, " with settled records"};
+  clear_quiet(a);
+  hold_descriptor_conn = a;
+  send_records(a, 30, 1);
+  step(40);
+  if (settled) begin
+    ack_span(a, 0, 24, 0);
+    send_records(b, 3, 1);
+    step(40);
+    ack_span(b, builder_next[b] - 2, builder_next[b] - 1, 0);
+    settle(40);
+  end
+  reg_read(12'h090, acked_before);
+  reg_read(12'h094, lost_before);
+  acked_model = model.counters.packets_acked;
+  lost_model = model.counters.packets_lost;
+
+  // five beats and the clear
+  top = builder_next[a] - 1;
+  gaps = '{0, 0, 0, 0};
+  ranges = '{4, 0, 0, 0};
+  @(bench_state::fabric_edge);
+  fork
+    begin
+      step((offset > 0) ? offset : 0);
+      for (int k = 0; k < 5; k++) begin
+        queue_beat(a, k == 0, k == 4, top, 0, 1, gaps, ranges, 0);
+        bench_state::beats[bench_state::beats.size() - 1].idle_after = (k == 4) ? 0 : spacing;
+      end
+    end
+    begin
+      step((offset < 0) ? -offset : 0);
+      clear_quiet(a);
+    end
+  join
+  hold_descriptor_conn = -1;
+  wait_beats();
+
+  // the next frame, of b
+  if (settled) begin
+    top = builder_next[b] - 1;
+    own_bytes = model.record_at(b, top - 2).size;
+    own_count = 1;
+    seen_before = acked_seen[b];
+    ranges = '{0, 0, 0, 0};
+    queue_beat(b, 1, 0, top, 0, 1, gaps, ranges, 0);
+    queue_beat(b, 0, 1, top, 0, 1, gaps, ranges, 0);
+    wait_beats();
+  end else begin
+    send_records(b, 4, 1);
+    own_bytes = 0;
+    for (longint pn = builder_next[b] - 4; pn < builder_next[b]; pn++)
+      own_bytes += model.record_at(b, pn).size;
+    own_count = 4;
+    step(40);
+    seen_before = acked_seen[b];
+    ack_span(b, builder_next[b] - 4, builder_next[b] - 1, 0);
+  end
+  settle(40);
+  if (acked_seen[b] - seen_before != own_bytes)
+    fail($sformatf("%s: conn %0d reported %0d acked bytes for its next frame, expected %0d", what, b,
+                   acked_seen[b] - seen_before, own_bytes));
+
+  // Records of a walked before the clear reaches the core count, the rest not, so the model takes
+  // the counts that the slice shows
+  reg_read(12'h090, acked_after);
+  reg_read(12'h094, lost_after);
+  if (acked_after - acked_before < own_count || acked_after - acked_before > own_count + 25 ||
+      lost_after - lost_before > 25)
+    fail($sformatf("%s: PACKETS_ACKED rose by %0d and PACKETS_LOST by %0d, expected %0d to %0d and at most 25", what,
+                   acked_after - acked_before, lost_after - lost_before, own_count, own_count + 25));
+  model.counters.packets_acked = acked_model + longint'(acked_after - acked_before);
+  model.counters.packets_lost = lost_model + longint'(lost_after - lost_before);
+endtask
+
 task automatic run_faults_walker();
   directed_setup();
 
@@ -305,6 +407,17 @@ task automatic run_faults_walker();
   configure(40, 4000, 8);
   for (int offset = 0; offset <= 12; offset += 4)
     walker_wait_on_full_queue(CONNECTIONS - 1, offset);
+
+  // a clear that cuts a frame short, with the beats back to back and spread out
+  directed_setup();
+  drain(20000);
+  for (int offset = 1; offset <= 4; offset++)
+    walker_clear_in_frame(2, 3, 0, offset, 0);
+  drain(20000);
+  configure(40, 4000, 8);
+  for (int offset = 0; offset >= -36; offset -= 6)
+    walker_clear_in_frame(2, 3, 12, offset, 1);
+  drain(20000);
 
   directed_setup();
   drain(20000);

@@ -711,6 +711,10 @@ package retx_model_pkg;
         end
       clear_connection_state(c);
       clearing[c] = 1;
+
+      // an open frame of c is dropped up to its last beat
+      if (frame.active && frame.conn == c)
+        frame.dropped = 1;
     endfunction
 
     function void clear_end(int c);
