@@ -873,6 +873,21 @@ module range_walker
   assign ack_request = ack_needed & ~stage4_owed & (~stage4_last | ~evaluations_full) & (~stage4_last | ~report_hold | report_space);
   assign ack_slots_by_age = stage4_by_age & ~to_age(stage4_correction, stage4_base);
 
+  // The frame's first job starts its byte sums again, since a frame cut short by a clear never
+  // reaches the job that would end them. A first beat that marks nothing hands this on to the
+  // frame's next job.
+  logic frame_start_owed;
+
+  always_ff @(posedge stage4_clock) begin
+    if (!rst_n) begin
+      frame_start_owed <= 1'b0;
+    end else if (ack_grant) begin
+      frame_start_owed <= 1'b0;
+    end else if (stage4_done & stage4_first) begin
+      frame_start_owed <= 1'b1;
+    end
+  end
+
   // Job queue
   localparam int JOBS = 2;
 
@@ -922,6 +937,7 @@ module range_walker
         job_new.lost_mask = lost_slots;
         job_new.retire_mask = retire_slots;
         job_new.from_ack = 1'b1;
+        job_new.frame_start = stage4_first | frame_start_owed;
         job_new.frame_end = stage4_last;
         job_new.report = stage4_last & ~report_hold;
         job_new.sample = stage4_sample;
@@ -1181,6 +1197,7 @@ module range_walker
     logic        quiet;
     logic        requeue;
     logic        from_ack;
+    logic        frame_start;
     logic        frame_end;
     logic        report;
     logic        sample;
@@ -1219,6 +1236,7 @@ module range_walker
     tag_new.quiet = job.quiet;
     tag_new.requeue = job.requeue;
     tag_new.from_ack = job.from_ack;
+    tag_new.frame_start = job_fresh & job.frame_start;
     tag_new.frame_end = job.frame_end;
     tag_new.report = job.report;
     tag_new.sample = job.sample;
@@ -1466,8 +1484,8 @@ module range_walker
   logic        data_last;
 
   assign data_last = tag_second_valid & tag_second.last;
-  assign frame_acked_total = frame_acked + acked_bytes;
-  assign frame_lost_total = frame_lost + lost_bytes;
+  assign frame_acked_total = (tag_second.frame_start ? 24'd0 : frame_acked) + acked_bytes;
+  assign frame_lost_total = (tag_second.frame_start ? 24'd0 : frame_lost) + lost_bytes;
   assign job_lost_total = job_lost + lost_bytes;
 
   always_ff @(posedge data_clock) begin

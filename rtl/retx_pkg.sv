@@ -32,6 +32,7 @@ package retx_pkg;
     logic        quiet;
     logic        requeue;
     logic        from_ack;
+    logic        frame_start;
     logic        frame_end;
     logic        report;
     logic        sample;
