@@ -274,6 +274,9 @@ module loss_detector
   } job_kind_t;
 
   engine_state_t state;
+  // The job kind keeps its binary code. Recoded one-hot by synthesis, it left a netlist register with
+  // no partner in the RTL, and the comparison of the netlist with the RTL failed.
+  (* fsm_encoding = "none" *)
   job_kind_t     kind;
   logic [5:0]    conn;
   logic [31:0]   job_time;
