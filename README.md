@@ -51,6 +51,10 @@ these repairs, each with a directed case in the declared bench runs `faults_fabr
 | Record intake | the ring-full crossing and the window check take off the base's advance, so `rec_ring_full` no longer rises below 24 places used |
 | Range walker | the quiet-retire hint is cleared during the housekeeping lookup, not after an empty read, so a record or base move at the lookup's grant is not lost and an ACK-only record at the base of a nearly full ring is retired |
 | Range walker | a requeue held back only by a full rebuild queue no longer stalls its connection, so its waiting records are queued once the queue has room, with no walker free needed |
+| Record intake | a record queued from the base leaves the span in the edge that adds it to the queued count, and a record forwarded past the commit ahead of it reads both from one edge, so no place is counted twice, no record that keeps the window is refused and `rec_ring_full` does not rise early |
+| Range walker, record intake | a clear stays busy until every ACK frame of its connection has left the ACK buffer and the walker, so a frame from before the clear is dropped whole and never acknowledges the reused connection's records |
+| Loss detector | the arming job takes back the lead (GRANULARITY + MAX_ACK_DELAY) that built a waiting connection's deadline, so a write between a record and its PTO arming does not move that PTO |
+| Range walker | each frame's first job starts the frame's byte sums again, so a frame cut short by a clear leaves no bytes to the next frame's `cc_` report |
 
 Synthesis of the RTL of 5838d40, before the last two repairs, gives 165,895 cells (run 036),
 against 169,507 for 28a1138.
@@ -98,12 +102,12 @@ The RTL figures (bench, coverage, mutants, the ACK turnaround) are of the repair
 | Gate-level simulation of the synthesized and routed netlists | every run passes | every declared run passes on both netlists from four starts (24 of 24 items) | 037, sign-off `gatesim` |
 | Final netlist against the synthesized netlist | equivalent | equivalent (6 of 6 items) | 037, sign-off `equiv` |
 | RTL against the routed netlist | equivalent | fails: 4 of 6 items, 5,411 registers differ and 2,129 are not matched (item 11); run 023 passed | 037, sign-off `rtl` |
-| One-range ACK to record status and RTT written (`bench_ack1_cycles`) | at most 10 cycles | RTT write at edge 18 (`ack1_write_cycles`); the port bound that the bench prints is 41; the largest's pointer leaves at 10 (`ack1_release_cycles`) (item 5) | `make ack1-write` and `make function` at 246563a |
-| Four-range ACK over 64 packets (`bench_ack64_cycles`) | at most 40 cycles | 25 | `make function` at 246563a |
-| Records refused or stalled at one every two cycles (`bench_record_stall_cycles`) | 0 | 0 | `make function` at 246563a |
-| Bench on the RTL | every run passes | 12 of 12 declared runs, 16 of 16 items | `make function` at 246563a; 037 sign-off `bench` |
-| Line and branch coverage | at least 90% | 99.00% lines (2,083 of 2,104), 96.77% branches (870 of 899) | `make function` at 246563a |
-| Mutants caught | at least 85% of 30, 70% of 20 in control | 25 of 30 (83.3%), 16 of 20 control (80%); the five survivors in `signoff/pending` | `make function` at 246563a; 037 sign-off `mutants` |
+| One-range ACK to record status and RTT written (`bench_ack1_cycles`) | at most 10 cycles | RTT write at edge 18 (`ack1_write_cycles`); the port bound that the bench prints is 41; the largest's pointer leaves at 10 (`ack1_release_cycles`) (item 5) | `make ack1-write` and `make function` at e286e92 |
+| Four-range ACK over 64 packets (`bench_ack64_cycles`) | at most 40 cycles | 25 | `make function` at e286e92 |
+| Records refused or stalled at one every two cycles (`bench_record_stall_cycles`) | 0 | 0 | `make function` at e286e92 |
+| Bench on the RTL | every run passes | 12 of 12 declared runs, 16 of 16 items | `make function` at e286e92 |
+| Line and branch coverage | at least 90% | 98.97% lines (2,113 of 2,135), 96.93% branches (885 of 913) | `make function` at e286e92 |
+| Mutants caught | at least 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 control (80%); the survivors in item 8 | `make function` at e286e92 |
 | Protocol models | no error | both pass, seven broken variants fail | 218e69f |
 | Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 18 passed; failed `rtl` and `clocks`, which had no pending row when the run started and have one now; open `mutants`, `size`, `routing`, `drc`, `lvs`, `slack`, `electrical` and `goals` (`bench_ack1_cycles`); run 023: SIGNOFF OPEN, 20 passed | 037 at 8d1638b (1 h 58 min, 12 jobs), figures in `runs/signoff.csv`; 023 at d84e127 |
 
@@ -202,29 +206,42 @@ Open, in order:
    - an expiry can still start at the edge after a frame's first beat when its flag was
      registered at that beat's edge, because the time base reached the deadline two edges
      earlier; the hold-off case sweeps the frame from two edges before the deadline to one after;
-   - a connection waiting for its first PTO arming moves its first PTO by the difference when
-     GRANULARITY or MAX_ACK_DELAY is written meanwhile, and the PTO shift is evaluated at 34
-     bits, so a `pto_base` of 2^28 or more with a large shift wraps instead of saturating;
+   - the PTO shift is evaluated at 34 bits, so a `pto_base` of 2^28 or more with a large shift
+     wraps instead of saturating;
+   - one detector job reads GRANULARITY and MAX_ACK_DELAY at different cycles (the PTO floor at
+     the RTT read, the PTO base later, the loss delay at the decision), so a write that lands
+     during a job can give a deadline that mixes old and new values;
+   - the GRANULARITY case of `faults_detector` meets the window between a record and its PTO
+     arming only at the present AHB crossing latency, a second write while a connection still
+     waits with the lead from before the first is not in a declared run, and no case writes
+     MAX_ACK_DELAY there;
    - the detector's job time has no upper bound: probe jobs at 9cb198e took 10 to 31 cycles, with
      the RTT wait and the walker's mark grant behind most of the spread;
-   - a frame still in a deep ACK buffer when its connection's clear completes and new records
-     arrive is checked against the new `next_pn` and may be taken instead of dropped;
+   - a clear stays busy until every frame of its connection has left the ACK buffer and the
+     walker, so a parser that goes on sending frames of the connection, or leaves one open, keeps
+     it busy without bound; the term that adds a first beat in the walker's port register that
+     cycle is not reached by any case;
    - the specification's claim that the loss detector gets at least one cycle in four on the
      connection-state port looks wrong, since an RTT sample holds the port for 8 cycles;
    - `make drop`, the floorplan's own drop estimate, stops with DPL-0036 in its quick placement of
      the floorplan database (seen at 0d19e5c), and without that step with PSM-0069 on VDD, so
      the bump feed points of the fixed outline have no drop figure;
-   - the intake's count of used places reads 33 for one cycle when a lost record at the base is
-     queued while used is 32 (probe at fd938b4), which the window check and the ring-full flag
-     do not act on.
-   - mutants: at 2b1a445 the directed runs catch 25 of 30 (bar 26) and 16 of 20 in control. Of
-     the five survivors, 3 (an idle write to the pointer store's next entry, which the next push
-     overwrites) and 27 (bit 1 of a sum compared with 3, which the comparison does not read)
-     change no port by reading of the RTL; 15 (the reset value of the arming pointer), 23 (bit 2
-     of the loss delay in a re-armed loss deadline, whose early expiry finds nothing and re-arms
-     and whose late one stays inside the 100-cycle bound) and 24 (`stalled` never set, which
-     moves only housekeeping timing) found no case under the specification's rules. None of this
-     is proved.
+   - the case of records queued from the base checks that `rec_ring_full` stays low below 24
+     places and that no record is refused, but does not pin the edge at which the flag rises;
+     that a queued record's places leave the span at once rests on the walker queueing only at
+     the base, which an assertion checks in simulation only; a record forwarded within a chain
+     of commits does not see a discard made during the chain, which can only over-count and
+     happens only during a clear.
+   - mutants: at e286e92 the directed runs catch 26 of 30 (bar 26) and 16 of 20 in control.
+     Of the four survivors of the 30, 3 (an idle write to the pointer store's next entry, which
+     the next push overwrites) changes no port by reading of the RTL; 15 (the reset value of the
+     arming pointer), 25 (bit 2 of the loss delay in a re-armed loss deadline, whose early expiry
+     finds nothing and re-arms and whose late one stays inside the 100-cycle bound) and 26
+     (`stalled` never set, which moves only housekeeping timing) found no case under the
+     specification's rules. The four control survivors (94, 95, 97 and 102: the detector's
+     decision-state test for its lost slots, the report store's `~cc_valid` held at 1, one
+     connection's discard flag held at 0, and `~rel_valid[0]` held at 1 in the pointer store)
+     have not been analysed. None of this is proved.
 9. Throughput of the loss detector. One serial engine takes at least 10 cycles a job, and in a
    burst of one-beat frames a probe at 9cb198e saw one evaluation every 12 cycles, so frames
    faster than that queue in the ACK buffer. The rate that the design review names for its ACK
