@@ -433,6 +433,26 @@ task automatic walker_clear_in_frame(int a, int b, int spacing, int offset, bit 
   model.counters.packets_lost = lost_model + longint'(lost_after - lost_before);
 endtask
 
+// Frames of `count` connections from `first` on end while cc_ready is held low, so their reports
+// queue behind the one presented. Each must come out unchanged once congestion control takes them.
+task automatic walker_reports_held(int first, int count);
+  longint low[$];
+
+  for (int c = first; c < first + count; c++) begin
+    low.push_back(builder_next[c]);
+    send_records(c, 3, 1);
+  end
+  wait_units(4);
+  cc_percent = 0;
+  for (int k = 0; k < count; k++)
+    ack_span(first + k, low[k], low[k] + 2, 0);
+  step(40 * count);
+  if (!cc_valid)
+    fail($sformatf("reports held: cc_valid low with %0d frames done and cc_ready held low", count));
+  cc_percent = 100;
+  settle(40);
+endtask
+
 task automatic run_faults_walker();
   directed_setup();
 
@@ -482,6 +502,10 @@ task automatic run_faults_walker();
   drain(20000);
 
   directed_setup();
+  drain(20000);
+
+  // reports behind a held cc_ready
+  walker_reports_held(10, 4);
   drain(20000);
   check_byte_sums();
   check_counters();
