@@ -128,6 +128,21 @@ task automatic clear_out_of_range(int c);
   rbd_percent = 100;
 endtask
 
+// Lost records of c leave four descriptors in the rebuild queue behind a held rbd_ when c is
+// cleared. The clear must discard them, release their pointers on rel_ and finish.
+task automatic clear_with_queued_descriptors(int c);
+  longint low;
+
+  rbd_percent = 0;
+  low = builder_next[c];
+  send_records(c, 8, 1);
+  wait_units(4);
+  ack_span(c, low + 4, low + 7, 0);
+  settle(40);
+  clear_quiet(c);
+  rbd_percent = 100;
+endtask
+
 task automatic run_faults_fabric();
   torn_register_writes();
   directed_setup();
@@ -138,6 +153,11 @@ task automatic run_faults_fabric();
   clear_out_of_range(5);
 
   run_cases_rtt();
+  drain(20000);
+
+  // clears with descriptors queued
+  for (int c = 0; c < connections; c++)
+    clear_with_queued_descriptors(c);
   drain(20000);
   check_byte_sums();
   check_counters();
