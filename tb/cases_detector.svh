@@ -279,6 +279,70 @@ task automatic granularity_write_at_arming(int c, logic [31:0] earlier, logic [3
   settle(20);
 endtask
 
+// The loss deadline of record p of c passes while the walker is held. With rel_ready low, 24
+// acknowledged records of `held` fill the pointer queue, and frames of the next `fillers`
+// connections then fill the walker's job queue, so the expiry's mark waits. A GRANULARITY write
+// from 60 to 240 lands during that wait. Whichever value the expiry took, p must be lost once the
+// walker runs again, or else by its record time plus 240 units under a loss deadline re-armed with
+// the new value. Descriptors wait until then, because the model keeps the old value for p and must
+// not arm the rebuilt packet's PTO with it.
+task automatic granularity_write_in_commit(int c, int held, int fillers);
+  longint p;
+  longint deadline;
+  longint stop;
+  longint rebuilt;
+
+  clear_quiet(c);
+  configure(40, 60, 0);
+  rbd_percent = 0;
+  send_records(held, 24, 1);
+  for (int k = 1; k <= fillers; k++)
+    send_records(held + k, 2, 1);
+  p = builder_next[c];
+  send_records(c, 2, 1);
+  wait_units(2);
+  ack_span(c, p + 1, p + 1, 0);
+  settle(20);
+  deadline = model.record_at(c, p).send_time + 60;
+  if (model.mode[c] != DEADLINE_LOSS || model.deadline_low[c] != deadline)
+    fail($sformatf("bench: conn %0d deadline %s %0d, expected a loss deadline at %0d", c, model.mode[c].name(),
+                   model.deadline_low[c], deadline));
+
+  // hold the walker past the deadline
+  hot_limit = 3000;
+  rel_percent = 0;
+  ack_span(held, builder_next[held] - 24, builder_next[held] - 1, 0);
+  step(60);
+  for (int k = 1; k <= fillers; k++)
+    ack_span(held + k, builder_next[held + k] - 2, builder_next[held + k] - 1, 0);
+  while (now < deadline)
+    step(1);
+  step(80);
+  reg_write(12'h014, 32'd240);
+  step(20);
+  rel_percent = 100;
+
+  stop = model.record_at(c, p).send_time + 240 + 13;
+  while (model.in_flight(c, p) && now < stop)
+    step(1);
+  if (model.in_flight(c, p))
+    fail($sformatf("conn %0d: pn %0d still in flight %0d units after its record, its loss deadline passed while the walker was held and GRANULARITY went from 60 to 240",
+                   c, p, now - model.record_at(c, p).send_time));
+  model.granularity = 240;
+  hot_limit = 130;
+  rbd_percent = 100;
+
+  // acknowledge the rebuilt packet
+  for (int i = 0; i < 3000 && (model.lost_list[c].size() != 0 || handshakes.size() != 0 ||
+                               rebuilt_ready.size() != 0 || offering); i++)
+    step(1);
+  rebuilt = builder_next[c] - 1;
+  wait_units(2);
+  ack_span(c, rebuilt, rebuilt, 0);
+  settle(20);
+  directed_setup();
+endtask
+
 task automatic run_faults_detector();
   int fresh[$];
   int holding[$] = '{0, 1, 5};
@@ -319,6 +383,10 @@ task automatic run_faults_detector();
   // a GRANULARITY write between a record's acceptance and its PTO arming, swept over that window
   for (int lag = 0; lag <= 9; lag++)
     granularity_write_at_arming(20, 150, 1, lag);
+
+  // GRANULARITY write during a held mark
+  drain(20000);
+  granularity_write_in_commit(21, 24, 3);
 
   drain(20000);
   check_byte_sums();
