@@ -102,12 +102,12 @@ The RTL figures (bench, coverage, mutants, the ACK turnaround) are of the repair
 | Gate-level simulation of the synthesized and routed netlists | every run passes | every declared run passes on both netlists from four starts (24 of 24 items) | 037, sign-off `gatesim` |
 | Final netlist against the synthesized netlist | equivalent | equivalent (6 of 6 items) | 037, sign-off `equiv` |
 | RTL against the routed netlist | equivalent | fails: 4 of 6 items, 5,411 registers differ and 2,129 are not matched (item 11); run 023 passed | 037, sign-off `rtl` |
-| One-range ACK to record status and RTT written (`bench_ack1_cycles`) | at most 10 cycles | RTT write at edge 18 (`ack1_write_cycles`); the port bound that the bench prints is 41; the largest's pointer leaves at 10 (`ack1_release_cycles`) (item 5) | `make ack1-write` and `make function` at e286e92 |
-| Four-range ACK over 64 packets (`bench_ack64_cycles`) | at most 40 cycles | 25 | `make function` at e286e92 |
-| Records refused or stalled at one every two cycles (`bench_record_stall_cycles`) | 0 | 0 | `make function` at e286e92 |
-| Bench on the RTL | every run passes | 12 of 12 declared runs, 16 of 16 items | `make function` at e286e92 |
-| Line and branch coverage | at least 90% | 98.97% lines (2,113 of 2,135), 96.93% branches (885 of 913) | `make function` at e286e92 |
-| Mutants caught | at least 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 16 of 20 control (80%); the survivors in item 8 | `make function` at e286e92 |
+| One-range ACK to record status and RTT written (`bench_ack1_cycles`) | at most 10 cycles | RTT write at edge 18 (`ack1_write_cycles`); the port bound that the bench prints is 41; the largest's pointer leaves at 10 (`ack1_release_cycles`) (item 5) | `make ack1-write` and `make function` at 01d4caf |
+| Four-range ACK over 64 packets (`bench_ack64_cycles`) | at most 40 cycles | 25 | `make function` at 01d4caf |
+| Records refused or stalled at one every two cycles (`bench_record_stall_cycles`) | 0 | 0 | `make function` at 01d4caf |
+| Bench on the RTL | every run passes | 12 of 12 declared runs, 16 of 16 items | `make function` at 01d4caf |
+| Line and branch coverage | at least 90% | 99.30% lines (2,120 of 2,135), 97.48% branches (890 of 913) | `make function` at 01d4caf |
+| Mutants caught | at least 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 19 of 20 control (95%); the survivors in item 8 | `make function` at 01d4caf |
 | Protocol models | no error | both pass, seven broken variants fail | 218e69f |
 | Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 18 passed; failed `rtl` and `clocks`, which had no pending row when the run started and have one now; open `mutants`, `size`, `routing`, `drc`, `lvs`, `slack`, `electrical` and `goals` (`bench_ack1_cycles`); run 023: SIGNOFF OPEN, 20 passed | 037 at 8d1638b (1 h 58 min, 12 jobs), figures in `runs/signoff.csv`; 023 at d84e127 |
 
@@ -232,16 +232,16 @@ Open, in order:
      the base, which an assertion checks in simulation only; a record forwarded within a chain
      of commits does not see a discard made during the chain, which can only over-count and
      happens only during a clear.
-   - mutants: at e286e92 the directed runs catch 26 of 30 (bar 26) and 16 of 20 in control.
-     Of the four survivors of the 30, 3 (an idle write to the pointer store's next entry, which
-     the next push overwrites) changes no port by reading of the RTL; 15 (the reset value of the
-     arming pointer), 25 (bit 2 of the loss delay in a re-armed loss deadline, whose early expiry
-     finds nothing and re-arms and whose late one stays inside the 100-cycle bound) and 26
-     (`stalled` never set, which moves only housekeeping timing) found no case under the
-     specification's rules. The four control survivors (94, 95, 97 and 102: the detector's
-     decision-state test for its lost slots, the report store's `~cc_valid` held at 1, one
-     connection's discard flag held at 0, and `~rel_valid[0]` held at 1 in the pointer store)
-     have not been analysed. None of this is proved.
+   - mutants: at 01d4caf the directed runs catch 26 of 30 (bar 26) and 19 of 20 in control. By
+     reading of the RTL, not by proof: survivors 3 and 102 only add a write at the pointer
+     store's write index while it does not advance, which the next push overwrites before any
+     read; 15 (the reset value of the arming pointer) moves only the order of the first arming
+     jobs after a reset, which the specification does not fix; 25 (bit 2 of the loss delay in a
+     loss-mode deadline) makes the deadline early, when the expiry finds nothing and re-arms, or
+     late by at most 32 cycles in a probe, inside the 100-cycle bound; 26 (`stalled` never set)
+     moves only housekeeping timing. A GRANULARITY write that lands while a loss expiry's mark
+     waits for the walker may act on that expiry or not, which the specification leaves open, so
+     the case for control survivor 94 accepts either.
 9. Throughput of the loss detector. One serial engine takes at least 10 cycles a job, and in a
    burst of one-beat frames a probe at 9cb198e saw one evaluation every 12 cycles, so frames
    faster than that queue in the ACK buffer. The rate that the design review names for its ACK
@@ -253,21 +253,17 @@ Open, in order:
     ECO round (`flow/eco.tcl` with `flow/scan_out_buffers.tcl`) stays in the tree for a routed
     database, off by default and outside CI; it last ran at da0b8dc (run 035) and has not run on
     run 037.
-11. RTL against the routed netlist. The sign-off `rtl` check fails on run 037 (4 of 6 items):
-    5,411 registers' next states differ (record intake 3,049, loss detector 1,308, walker 1,054),
-    2,129 registers are not matched, the whole ACK buffer among them, and 72 record-bank macro
-    inputs differ. Its matching finds `u_loss_detector.kind[2]`, the job kind recoded one-hot by
-    synthesis, with no RTL partner, and 30 bits of `u_range_walker.job_largest_other`, which hold
-    one of two alternating patterns and were merged by synthesis, with no netlist partner. The
-    final netlist is equivalent to the synthesized one (`equiv`), and both pass every declared
-    bench run from four starts (`gatesim`), so no functional fault of the netlist has been seen.
-    The cause has not been found. One reading, not tested: `job_largest_other` has no reset, so
-    from an arbitrary start its RTL bits are free while the netlist's merged bits are equal, and
-    the one-hot job kind likewise has codes that the RTL's binary one lacks, so a comparison from
-    matching start states can see next states that differ only outside the states that the
-    design reaches; the bank addresses and everything read through them would follow. The RTL at
-    28a1138, before the oldest-first read that added `job_largest_other`, passed the check on run
-    023.
+11. RTL against the routed netlist. The sign-off `rtl` check failed on run 037 (4 of 6 items:
+    5,411 registers' next states differ, 2,129 registers are not matched and 72 record-bank macro
+    inputs differ), and its matching found `u_loss_detector.kind[2]` in the netlist with no RTL
+    partner. Since the expiry of a connection waiting to be armed turns its job into an arming
+    job (9feea86), Yosys extracts the detector's job kind as a state machine and recodes it
+    one-hot. The job kind now keeps its binary code (`fsm_encoding = "none"`, 1bffa37). The check
+    run on synthesized netlists, each written to a database and read as the final one: without
+    the attribute (1fdfde6) 7,508 registers differ, with it (1fdfde6 and 1bffa37) all six items
+    pass. The routed netlist of run 038 has not been checked yet, so the row in `signoff/pending`
+    stays until it has. The walker's `job_largest_other`, whose 32 flops synthesis merged, is
+    now decoded from one registered bit (dcf1e3b); that alone did not pass the check.
 
 ## Required tools
 
