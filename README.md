@@ -19,9 +19,12 @@ The dark spots at the tops of the four channels between facing banks are where t
 was legalized, and where 11,413 of the 12,162 violations that the router left after five
 iterations lie (item 2). Run 027, the same flow on the RTL of 28a1138, is in `runs/027-routed.png`.
 
-**The design is not signed off.** The RTL was repaired up to 2b1a445 for eleven faults that
+**The design is not signed off.** The RTL was repaired up to 1bffa37 for fifteen faults that
 simulation from the ports showed (next section), and the ACK turnaround misses its RTT part
-(item 5). Run 037 laid out that RTL from synthesis to GDS and the hand-off views, and the full
+(item 5). The last four repairs and the change that cures the `rtl` failure (item 11) are not laid
+out to the end yet: run 038 takes the RTL of 1bffa37 from synthesis, and had reached global
+routing when this was written (item 10, `runs/038-mended-rtl.rst`). Until it is routed and read,
+the layout figures below are those of run 037, on the RTL of 2b1a445. Run 037 laid out that RTL from synthesis to GDS and the hand-off views, and the full
 sign-off run read it (`make signoff` on its results at 8d1638b, `runs/037-repaired-rtl.rst`).
 It reads setup -253.4 ps at SS, hold -49.0 ps at FF, 12,162 router markers, 681 DRC markers and
 65 shorts, and two checks that passed before now fail: `rtl` (item 11) and `clocks` (port
@@ -34,7 +37,7 @@ run 027's route but did not improve the worst setup slack (item 1).
 
 ## RTL
 
-The RTL is that of 2b1a445. It differs from the RTL of the layout runs 023 to 035 (28a1138) by
+The RTL is that of 1bffa37. It differs from the RTL of the layout runs 023 to 035 (28a1138) by
 these repairs, each with a directed case in the declared bench runs `faults_fabric`,
 `faults_walker` or `faults_detector` that failed before the repair and passes after it:
 
@@ -76,11 +79,11 @@ The RTL figures (bench, coverage, mutants, the ACK turnaround) are of the repair
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells (planned about 50,000) | at most 150,000, buffers and ties aside | 153,030 (166,195 after synthesis); run 023: 155,980 | 037 at 8d1638b, sign-off `size` |
+| Cells (planned about 50,000) | at most 150,000, buffers and ties aside | run 038 (RTL of 1bffa37): 155,667 (168,985 after synthesis, 23,319 registers); run 037: 153,030; run 023: 155,980 | 038 at 29180ea, `signoff run --only size`; 037 at 8d1638b |
 | Macro area | at least 15,600 um2 | 15,601 um2 | 023, sign-off `goals` |
 | Utilization of the scan-inserted netlist | 50% | 49.9% of the core; run 023: 50.1% | 037 (own `utilization`) |
 | Die area | at most 75,000 um2 (goal) | 74,969 um2 (335.34 x 223.56 um, fixed since d11c409) | 023, sign-off `goals` |
-| Setup at SS with OCV, placed | WNS no worse than -55 ps | -149.0 ps (TNS -95.6 ns) after the placement repair; run 027: -51.6 ps | 037, flow report |
+| Setup at SS with OCV, placed | WNS no worse than -55 ps | -149.0 ps (TNS -95.6 ns) after the placement repair; run 038 (RTL of 1bffa37): -152.1 ps (TNS -319.9 ns); run 027: -51.6 ps | 037, flow report |
 | Setup at SS on global-route parasitics | 0 ps | -170.1 ps (7,177 endpoints) at the end of the repair after global routing; run 027: -153.9 ps in the same report | 037, flow report |
 | Global-route overflow | 0 | 0 | 037 |
 | Setup, routed and extracted | 0 ps at SS, TT and FF | -253.4 ps at SS (7,314 of 51,604 endpoints, TNS -524.7 ns), met at TT and FF; run 027: -257.21 ps at SS, -3.78 ps at TT | 037, sign-off `slack`; 027, `signoff --only slack` |
@@ -177,8 +180,9 @@ Open, in order:
    priority, the connection state read in cycle 1 and a two-stage update with a bypass. Since
    the port bound lies about 19 edges after the write, `bench_ack1_cycles` would stay over its
    goal even then, while `make ack1-write` would pass.
-6. Size. The synthesized netlist of the repaired RTL (run 037) has 153,030 cells, buffers and
-   ties aside, against the limit of 150,000 and the planned 50,000 (run 023: 155,980).
+6. Size. The synthesized netlist of the RTL of 1bffa37 (run 038) has 155,667 cells, buffers and
+   ties aside, against the limit of 150,000 and the planned 50,000 (run 037: 153,030; run 023:
+   155,980). The mends of this round added 2,637 of them.
 7. Idle power. On run 037 the idle window draws 59.3% of the full-load standard-cell power
    (15.67 of 26.41 mW), against the specification's 15% (run 023: 58.0%). On run 015 about 95% of the idle figure
    is the core-clock distribution, which runs whatever the logic does: the trunk's cluster and
@@ -246,13 +250,15 @@ Open, in order:
    burst of one-beat frames a probe at 9cb198e saw one evaluation every 12 cycles, so frames
    faster than that queue in the ACK buffer. The rate that the design review names for its ACK
    test (one every two cycles) is not sustained.
-10. Layout of the repaired RTL. Run 037 laid out the RTL of 2b1a445 from synthesis to GDS and
-    the hand-off views with the flow's defaults (placement and the tree stage at 8 threads,
-    detailed routing with iterations 0 to 4 at 12), and the full sign-off run and the project's
-    own checks read it. Its figures are in the status table and `runs/037-repaired-rtl.rst`. The
-    ECO round (`flow/eco.tcl` with `flow/scan_out_buffers.tcl`) stays in the tree for a routed
-    database, off by default and outside CI; it last ran at da0b8dc (run 035) and has not run on
-    run 037.
+10. Layout of the mended RTL. Run 038 takes the RTL of 1bffa37 from synthesis with the flow's
+    defaults at 8 threads. It placed at -152.1 ps with TNS -319.9 ns, against -149.0 ps and
+    -95.6 ns for run 037: the intake's slot and count registers and the ACK buffer's pop behind
+    the walker's stage 4 carry most of it (`runs/038-mended-rtl.rst`). After the tree it reads
+    -382.1 ps (run 037: -290.8 ps). Detailed routing, the views, the full sign-off run and the
+    project's own checks have not run on it yet, so the layout figures in the status table
+    are still run 037's. The ECO round (`flow/eco.tcl` with `flow/scan_out_buffers.tcl`) stays
+    in the tree for a routed database, off by default and outside CI; it last ran at da0b8dc
+    (run 035).
 11. RTL against the routed netlist. The sign-off `rtl` check failed on run 037 (4 of 6 items:
     5,411 registers' next states differ, 2,129 registers are not matched and 72 record-bank macro
     inputs differ), and its matching found `u_loss_detector.kind[2]` in the netlist with no RTL
