@@ -288,8 +288,8 @@ It runs `signoff run signoff/retx_slice.toml --only lock,design,bench,coverage,m
 through placement on the trimmed platform (`make place`, which ends with setup repair),
 `signoff run --early` on the placed database, and `scripts/check_floorplan.tcl`.
 `FLOW_THREADS` (default 8) sets every thread count of the flow, since runs repeat exactly only
-at a fixed one. From a clean clone it took 52 minutes (3,113 s) for 8d1638b beside a full
-sign-off run at 12 jobs, inside the 180-minute bound but not the 20 minutes aimed at.
+at a fixed one. From a clean clone with an empty HOME it took 48 minutes (2,898 s) for 29180ea beside run
+038's global routing, inside the 180-minute bound but not the 20 minutes aimed at.
 
 `make signoff` builds everything that is missing, from synthesis through the clock tree, routing
 (detailed routing capped at its first iteration, `DETAILED_ROUTE_END_ITERATION`), the ECO round
