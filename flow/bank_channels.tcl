@@ -121,11 +121,10 @@ for {set pair 0} {$pair < 4} {incr pair} {
     set area 0.0
     set north {}
     set south {}
+    set outside 0
     foreach inst [dict values $members] {
         if {[[$inst getMaster] isBlock]} continue
-        $group addInst $inst
         set box [$inst getBBox]
-        set area [expr {$area + [$box getDX] * [$box getDY]}]
         set level {}
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -141,6 +140,14 @@ for {set pair 0} {$pair < 4} {incr pair} {
                 }
             }
         }
+        # With RETX_CHANNEL_OUTSIDE = 1 a member without an SRAM pin stays where global placement
+        # put it, outside the channel, and only the cells at the SRAM pins are grouped.
+        if {$level eq {} && $::env(RETX_CHANNEL_OUTSIDE)} {
+            incr outside
+            continue
+        }
+        $group addInst $inst
+        set area [expr {$area + [$box getDX] * [$box getDY]}]
         if {$level ne {}} {
             $inst setLocation [expr {$middle - [$box getDX] / 2}] [expr {min(max($level, $bottom), $top - [$box getDY])}]
         } elseif {$::env(RETX_CHANNEL_DENSITY) == 0} {
@@ -164,8 +171,8 @@ for {set pair 0} {$pair < 4} {incr pair} {
         }
     }
     set dbu [$block getDbUnitsPerMicron]
-    utl::info FLW 927 [format "bank channel %d: banks %d and %d, %d cells by name and %d in front of them, %.1f um2 in %.1f um2" \
-        $pair {*}$pair_banks $named $traced [expr {$area / $dbu / $dbu}] [expr {($right - $left) * ($top - $bottom) / double($dbu * $dbu)}]]
+    utl::info FLW 927 [format "bank channel %d: banks %d and %d, %d cells by name and %d in front of them, %d left outside, %.1f um2 in %.1f um2" \
+        $pair {*}$pair_banks $named $traced $outside [expr {$area / $dbu / $dbu}] [expr {($right - $left) * ($top - $bottom) / double($dbu * $dbu)}]]
 }
 
 # Before each legalization: the legalizer may not put an ungrouped cell in a channel, and it finds no

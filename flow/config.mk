@@ -97,6 +97,9 @@ export RETX_BANK_CHANNELS_TCL = $(FLOW_DIR)/bank_channels.tcl
 # hot spots lay on the stack instead (y 130 to 150 um), global-route wire grew 1.5% and setup was worse
 # after placement, the tree and global routing, so 0 stays the default.
 export RETX_CHANNEL_DENSITY ?= 0
+# With RETX_CHANNEL_OUTSIDE = 1 only the cells at the SRAM pins enter the channel; the rest of the
+# pair's logic stays where global placement put it, outside the bank row.
+export RETX_CHANNEL_OUTSIDE ?= 0
 ifeq ($(RETX_BANK_CHANNELS),1)
 export PRE_DETAIL_PLACE_TCL = $(RETX_BANK_CHANNELS_TCL)
 endif
