@@ -85,3 +85,49 @@ the slot flags.
 ``runs/038-placed.png`` is the placed design (``flow/picture.py``). The logic of each bank pair is
 packed at the top of its channel, as in runs 027 and 037, where 11,413 of run 037's 12,162 router
 markers lay (y 148 to 155 um, inside the channels, below the macro tops at 155.28 um).
+
+Two paths that run 037 met are new failures here: into the enable of each connection's next-number
+clock gate (-99.0 ps from the intake's ``stage2_high_plus``, +74.9 ps in run 037) and into the
+next-number registers themselves (-94.9 ps from the walker's ``stage4_conn``, +6.6 ps in run 037).
+The nets on both paths are synthesis names, and the RTL term that lengthened them has not been
+traced. The clear mend adds an unregistered compare of the walker's port connection to the intake's
+clear completion, and the count mend adds the forwarded queued count to the window check; both lie
+near these paths and are the first to look at.
+
+Gate-level simulation of the synthesized netlist of 1bffa37 (``signoff run --only gatesim`` on a
+copy of the project whose final database is the synthesized one) passed 24 of 24 items, so the
+flops of the arming mend that have no reset are not seen to matter from random starts.
+
+Global routing
+--------------
+
+The global-route stage took 1 h 50 min at 8 threads, 60 minutes of it in the setup and hold
+repair. The global route has no overflow after 13 extra rounds (2,351,866 um, 60.4% of M2 and
+47.9% of M3 used; run 037: 2,193,825 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 038
+     - Run 037
+   * - Slew repair after global routing
+     - 585 nets, 1,069 buffers
+     - 243 nets, 431 buffers
+   * - Setup at the start of the timing repair
+     - -545.9 ps (11,646 endpoints)
+     - -422.4 ps (8,183 endpoints)
+   * - Setup at the end of the timing repair (its own report)
+     - -353.0 ps (11,352 endpoints, TNS of the endpoints -1,417,357 ps)
+     - -170.1 ps (7,177 endpoints)
+   * - Hold after the repair
+     - -18.4 ps (TNS -45.2 ps), no hold buffer inserted (RSZ-0064)
+     - met, 1,050 hold buffers
+
+The repair did not converge. From its 180th move to its last (1,875 cells resized, 90 buffers)
+the worst slack stayed between -380.0 and -450.4 ps and the worst endpoint went round the copies of
+the intake's next-number and slot clock gates, its write-pool gate and the walker's tag gate; it
+ended at -353.0 ps. Run 037's repair reached -240.8 ps in its first 140 moves. The worst hold
+endpoint is a scan input (``u_record_intake.g_conn[14].next_pn_q[56]/SI``), which the repair left
+alone to keep setup. Run 038 was not detail-routed: at -353 ps the route would read worse than run
+037's, and the timing paths above need work in the RTL first.

@@ -298,10 +298,18 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - 107,523 after iteration 0, 12,162 after iteration 4; ``routing`` 12,181 markers (2,772 shorts), ``drc`` 681 markers, ``lvs`` 65 shorts; ``electrical`` 813 slew pins at SS; SIGNOFF FAIL (``rtl``, ``clocks``)
      - 166,195 cells after synthesis, 153,030 by ``size``; 49.9% utilization
    * - `038 <038-mended-rtl.rst>`_ the RTL of 1bffa37 (the clear, count, arming and frame-sum mends, the job kind kept binary) with the flow's defaults, from synthesis
-     - tree; global routing started
-     - -412.7 before and -152.1 after the placement repair; -382.1 after the tree
-     - -319,854 placed (6,890 endpoints); -946,923 after the tree
-     - +9.6 after the tree (4,727 hold buffers)
-     - not routed yet
-     - not routed yet
-     - 168,997 cells after synthesis (35,416 um2)
+     - global route with its repair; not detail-routed (the repair did not converge)
+     - -412.7 before and -152.1 after the placement repair; -382.1 after the tree; -353.0 at the end of the repair after global routing
+     - -319,854 placed (6,890 endpoints); -946,923 after the tree; -1,417,357 after global routing (11,352 endpoints)
+     - +9.6 after the tree (4,727 hold buffers); -18.4 after global routing (no hold buffer inserted)
+     - 0
+     - not routed
+     - 168,997 cells after synthesis (35,416 um2), 155,667 by ``size``
+   * - `039 <039-channel-logic-outside.rst>`_ placement probe of run 038's netlist with the pair logic outside the bank channels (``RETX_CHANNEL_OUTSIDE=1``)
+     - placed
+     - -412.0 before and -203.0 after the placement repair
+     - -527,808 placed (7,863 endpoints)
+     - not timed
+     - not routed
+     - not routed
+     - as run 038; densest 5 um window 0.59 (run 038: 0.85 at the channel tops)

@@ -22,9 +22,9 @@ iterations lie (item 2). Run 027, the same flow on the RTL of 28a1138, is in `ru
 **The design is not signed off.** The RTL was repaired up to 1bffa37 for fifteen faults that
 simulation from the ports showed (next section), and the ACK turnaround misses its RTT part
 (item 5). The last four repairs and the change that cures the `rtl` failure (item 11) are not laid
-out to the end yet: run 038 takes the RTL of 1bffa37 from synthesis, and had reached global
-routing when this was written (item 10, `runs/038-mended-rtl.rst`). Until it is routed and read,
-the layout figures below are those of run 037, on the RTL of 2b1a445. Run 037 laid out that RTL from synthesis to GDS and the hand-off views, and the full
+out to the end yet: run 038 took the RTL of 1bffa37 through global routing, where it read
+-353.0 ps, and was not detail-routed (item 10, `runs/038-mended-rtl.rst`). The layout figures
+below are those of run 037, on the RTL of 2b1a445. Run 037 laid out that RTL from synthesis to GDS and the hand-off views, and the full
 sign-off run read it (`make signoff` on its results at 8d1638b, `runs/037-repaired-rtl.rst`).
 It reads setup -253.4 ps at SS, hold -49.0 ps at FF, 12,162 router markers, 681 DRC markers and
 65 shorts, and two checks that passed before now fail: `rtl` (item 11) and `clocks` (port
@@ -84,8 +84,8 @@ The RTL figures (bench, coverage, mutants, the ACK turnaround) are of the repair
 | Utilization of the scan-inserted netlist | 50% | 49.9% of the core; run 023: 50.1% | 037 (own `utilization`) |
 | Die area | at most 75,000 um2 (goal) | 74,969 um2 (335.34 x 223.56 um, fixed since d11c409) | 023, sign-off `goals` |
 | Setup at SS with OCV, placed | WNS no worse than -55 ps | -149.0 ps (TNS -95.6 ns) after the placement repair; run 038 (RTL of 1bffa37): -152.1 ps (TNS -319.9 ns); run 027: -51.6 ps | 037, flow report |
-| Setup at SS on global-route parasitics | 0 ps | -170.1 ps (7,177 endpoints) at the end of the repair after global routing; run 027: -153.9 ps in the same report | 037, flow report |
-| Global-route overflow | 0 | 0 | 037 |
+| Setup at SS on global-route parasitics | 0 ps | -170.1 ps (7,177 endpoints) at the end of the repair after global routing; run 038 (RTL of 1bffa37): -353.0 ps (11,352 endpoints), the repair not converging; run 027: -153.9 ps in the same report | 037, 038, flow report |
+| Global-route overflow | 0 | 0 | 037, 038 |
 | Setup, routed and extracted | 0 ps at SS, TT and FF | -253.4 ps at SS (7,314 of 51,604 endpoints, TNS -524.7 ns), met at TT and FF; run 027: -257.21 ps at SS, -3.78 ps at TT | 037, sign-off `slack`; 027, `signoff --only slack` |
 | Hold, routed and extracted | 0 ps | met at SS, -25.6 ps at TT (3 endpoints), -49.0 ps at FF (96 endpoints, into a record bank's write data); run 027: -3.57 ps at FF | 037, sign-off `slack`; 027 |
 | Detailed routing | no violation | 12,162 router markers after iterations 0 to 4, 11,413 of them at the tops of the bank channels; the `routing` check: 4 of 45 items pass, 12,181 markers with 2,772 shorts; run 027: 8,195 router markers | 037, router and sign-off `routing` |
@@ -153,8 +153,11 @@ Open, in order:
    bank channels, as 7,697 of run 027's 8,195 did. The legalizer packs the pair logic that global
    placement leaves outside the channels into those tops. Stacking that logic below the channel
    mouths (run 031, `RETX_CHANNEL_DENSITY=0.25`) cleared the tops but moved the hot spots onto the
-   stacks and worsened setup, so the default stays 0. The wiring between the pair logic and the
-   SRAM pins along the channels is the next thing to address.
+   stacks and worsened setup, so the default stays 0. With `RETX_CHANNEL_OUTSIDE=1` only the
+   cells at the SRAM pins enter the channels and the rest of the pair logic stays outside the
+   row: on run 038's netlist (run 039, placement only) the densest 5 um window near the row fell
+   from 0.85 at the channel tops to 0.59, while placed setup went from -152.1 to -203.0 ps. It has
+   not been routed, so the option is off by default.
 3. Clock tree. The core clock's insertion is 397.8 ps at SS with 109.4 ps of skew (run 037, own
    `clock_tree`), against the specification's 350 and 80 ps; run 027, the same trunk and channels
    on the RTL at 28a1138, read 365.5 and 69.0 ps. Run 037's port registers also spread by 58.8 ps
@@ -252,13 +255,16 @@ Open, in order:
    test (one every two cycles) is not sustained.
 10. Layout of the mended RTL. Run 038 takes the RTL of 1bffa37 from synthesis with the flow's
     defaults at 8 threads. It placed at -152.1 ps with TNS -319.9 ns, against -149.0 ps and
-    -95.6 ns for run 037: the intake's slot and count registers and the ACK buffer's pop behind
-    the walker's stage 4 carry most of it (`runs/038-mended-rtl.rst`). After the tree it reads
-    -382.1 ps (run 037: -290.8 ps). Detailed routing, the views, the full sign-off run and the
-    project's own checks have not run on it yet, so the layout figures in the status table
-    are still run 037's. The ECO round (`flow/eco.tcl` with `flow/scan_out_buffers.tcl`) stays
-    in the tree for a routed database, off by default and outside CI; it last ran at da0b8dc
-    (run 035).
+    -95.6 ns for run 037, read -382.1 ps after the tree, and after global routing its repair
+    stayed between -380 and -450 ps for 1,700 moves and ended at -353.0 ps with hold at -18.4 ps
+    (run 037: -170.1 ps, hold met). Two paths that run 037 met now fail by about 95 ps: into each
+    connection's next-number clock gate and into its next-number registers, from the intake's
+    window check and the walker's stage 4 (`runs/038-mended-rtl.rst`). The RTL term that
+    lengthened them has not been traced. Run 038 was therefore not detail-routed, and detailed
+    routing, the views, the full sign-off run and the project's own checks have not run on the
+    mended RTL; the layout figures in the status table are still run 037's. The ECO round
+    (`flow/eco.tcl` with `flow/scan_out_buffers.tcl`) stays in the tree for a routed database,
+    off by default and outside CI; it last ran at da0b8dc (run 035).
 11. RTL against the routed netlist. The sign-off `rtl` check failed on run 037 (4 of 6 items:
     5,411 registers' next states differ, 2,129 registers are not matched and 72 record-bank macro
     inputs differ), and its matching found `u_loss_detector.kind[2]` in the netlist with no RTL
@@ -267,8 +273,8 @@ Open, in order:
     one-hot. The job kind now keeps its binary code (`fsm_encoding = "none"`, 1bffa37). The check
     run on synthesized netlists, each written to a database and read as the final one: without
     the attribute (1fdfde6) 7,508 registers differ, with it (1fdfde6 and 1bffa37) all six items
-    pass. The routed netlist of run 038 has not been checked yet, so the row in `signoff/pending`
-    stays until it has. The walker's `job_largest_other`, whose 32 flops synthesis merged, is
+    pass. No routed netlist of the present RTL exists yet (item 10), so the row in
+    `signoff/pending` stays until one has been checked. The walker's `job_largest_other`, whose 32 flops synthesis merged, is
     now decoded from one registered bit (dcf1e3b); that alone did not pass the check.
 
 ## Required tools
