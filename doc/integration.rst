@@ -73,9 +73,8 @@ The transmit builder (west) hands in one record per sent packet and takes
 rebuild descriptors. It must:
 
 * number a new packet of a connection only while that connection's
-  ``rec_ring_full`` bit is low, hand its record in within four cycles of the
-  last low sample it relied on, and number no more packets than it can hand in
-  within those cycles (the intake takes four records in five cycles),
+  ``rec_ring_full`` bit is low, and have at most four numbered packets of that
+  connection whose records it has not yet handed in,
 * number the new packets of a connection consecutively, skipping no number,
   and hand their records in in that order,
 * take a descriptor of a connection only after handing in every record it has

@@ -140,7 +140,8 @@ without a transfer (see Where requests meet).
 ``rec_ready`` depends only on the four-record intake buffer. Ring space is
 shown per connection by ``rec_ring_full``. Offered one every two cycles, as in
 the sustained workload, records are never held off. Offered every cycle,
-records are taken four in five cycles.
+records are taken four in five cycles while the walker reads none of the banks
+that they go to; while it does, ``rec_ready`` can be low longer.
 
 The ACK buffer takes one beat per cycle until its four-beat register FIFO is
 full. Further beats pass through the single-port SRAM, two words each, so the
@@ -198,10 +199,8 @@ the following, and the testbench's builder keeps it.
 * It hands in one record per sent packet, with records of one connection in
   increasing packet-number order.
 * It numbers a new packet of connection c only while it sees
-  ``rec_ring_full[c]`` low, and hands that packet's record in no later than
-  four cycles after the last low sample it relied on. It numbers no more
-  packets than it can hand in within those four cycles at the intake's rate
-  (four records in five cycles).
+  ``rec_ring_full[c]`` low, and has at most four numbered packets of c whose
+  records it has not yet handed in.
 * It numbers the new packets of c consecutively, so that each gets one more
   than the highest number it has used for c or been given for c on ``rbd_``.
   A skipped number widens the window's span by a place that the ring-full

@@ -413,11 +413,10 @@ freed record is presented on ``rel_``, or the descriptor of a lost one on
 ``rbd_``, because the base moves up one slot a cycle over the freed slots.
 
 The builder numbers a new packet of connection c only while it sees
-``rec_ring_full[c]`` low, and hands that packet's record in no later than four
-cycles after the last low sample it relied on. Offered every cycle, records are
-taken four in five cycles, and the builder numbers no more packets than it can
-hand in within those four cycles at that rate. At most six records can then
-follow the one that brought used to 24, and the ring still has room for all
+``rec_ring_full[c]`` low, and has at most four numbered packets of c whose
+records it has not yet handed in. At most seven records can then follow the
+one that brought used to 24 (at most three numbered before it was handed in,
+and one on each low sample from e to e+3), and the ring still has room for all
 of them. The headroom counts records, so this holds only because the builder
 skips no number (see Packet numbers).
 
@@ -425,7 +424,7 @@ Worked example
 --------------
 
 Connection 7 has base 100, next_pn 122 and one queued descriptor, so used is
-23 and the flag is low.
+23 and the flag is low. The walker reads none of its banks.
 
 .. list-table::
    :header-rows: 1
@@ -883,7 +882,8 @@ Units
    * - unit
      - job
    * - ``record_intake``
-     - Takes up to four records in five cycles, decides accept or refuse,
+     - Takes up to four records in five cycles while the range walker reads
+       none of their banks, decides accept or refuse,
        keeps the per-connection window state and slot status, writes accepted
        records to their banks through a four-record buffer, and drives
        ``rec_ring_full``.

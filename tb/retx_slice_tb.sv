@@ -1383,10 +1383,9 @@ module retx_slice_tb;
     end
   endtask
 
-  // Fill a connection as the builder may: number a packet at every low sample of its flag and hand it in
-  // four cycles later, the most the interface allows. The flag's headroom covers at most four numbered
-  // packets still to be handed in, so when the record port is slower than one a cycle the builder
-  // waits rather than number a fifth.
+  // Fill a connection as the builder may: number a packet at every low sample of its flag and offer it
+  // four cycles later. The builder's contract allows at most four numbered packets still to be handed
+  // in, so when the record port is slower than one a cycle the builder waits rather than number a fifth.
   task automatic fill_connection(int c, int limit, bit eliciting);
     int numbered;
     numbered = 0;
