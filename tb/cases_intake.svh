@@ -86,6 +86,62 @@ task automatic run_cases_intake();
   // lost records queued from the base, alone and while the builder fills the window
   queued_from_base(15, 0);
   queued_from_base(15, 1);
+
+  // an ACK-only record that becomes the base when the lost record below it is queued
+  quiet_retire_after_queue(1);
+endtask
+
+// Connection c, cleared, gets records 0 to 26, all ack-eliciting but record 1, each sent 2^20 units
+// before it is handed in, with INITIAL_RTT 2^28 units, GRANULARITY 1 and MAX_ACK_DELAY 0, so that no
+// loss delay or PTO runs out during the case. One beat acknowledges 3 and 2: the packet threshold
+// loses record 0, which is queued from the base while no descriptor of c is taken, and record 1, two
+// below the largest, stays in flight. It is then the ACK-only record at the base with 27 places used,
+// so it must be retired quietly: its pointer on rel_, with no descriptor for it.
+task automatic quiet_retire_after_queue(int c);
+  longint wanted[$];
+  logic [23:0] ack_only;
+  logic [23:0] lost;
+  int waited;
+
+  drain(20000);
+  clear_quiet(c);
+  configure(32'h1000_0000, 1, 0);
+  directed_age = 1 << 20;
+  for (int i = 0; i < 27; i++)
+    directed_records.push_back('{rec: make_record(c, builder_next[c]++, i != 1), not_before: 0, rebuilt: 0});
+  ack_only = directed_records[directed_records.size() - 26].rec.buffer;
+  lost = directed_records[directed_records.size() - 27].rec.buffer;
+  hold_descriptor_conn = c;
+  while (directed_records.size() > 0 || offering)
+    step(1);
+  step(8);
+
+  queue_beat(c, 1, 1, 3, 0, 1, '{0, 0, 0, 0}, '{1, 0, 0, 0}, 0);
+  wait_beats();
+  waited = 0;
+  while (model.pointers.exists(ack_only) && waited < 600) begin
+    step(1);
+    waited++;
+  end
+  if (model.pointers.exists(ack_only))
+    fail($sformatf("quiet retire after a queueing: ACK-only pn 1 of conn %0d not released %0d cycles after the frame",
+                   c, waited));
+  if (!model.pointers.exists(lost) || !(rbd_valid && int'(rbd_conn) == c && rbd_buffer == lost))
+    fail($sformatf("quiet retire after a queueing: lost pn 0 of conn %0d is not the descriptor presented", c));
+  hold_descriptor_conn = -1;
+
+  // acknowledge everything, the rebuilt packet too, then the usual set-up
+  for (int i = 0; i < 3000 && (model.lost_list[c].size() != 0 || handshakes.size() != 0 ||
+                               rebuilt_ready.size() != 0 || offering); i++)
+    step(1);
+  wait_units(2);
+  ackable(c, 0, wanted);
+  queue_frame(c, wanted, 0, 4, 0, 0);
+  wait_beats();
+  settle(40);
+  drain(20000);
+  directed_age = 0;
+  directed_setup();
 endtask
 
 // Twenty records of c, one every two cycles, then one frame that acknowledges the top three, so the

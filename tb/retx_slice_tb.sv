@@ -330,6 +330,8 @@ module retx_slice_tb;
   bit offering = 0;
   offer_t offer;
   longint builder_next[CONNECTIONS];
+  // directed records carry a send time this many units before the present
+  longint directed_age = 0;
   longint highest_number[CONNECTIONS];
   int awaiting_number[CONNECTIONS];
   int rebuilt_waiting[CONNECTIONS];
@@ -514,7 +516,7 @@ module retx_slice_tb;
   function automatic bit choose_record(output offer_t chosen);
     if (directed_records.size() > 0 && directed_records[0].not_before <= cycle) begin
       chosen = directed_records.pop_front();
-      chosen.rec.send_time = now;
+      chosen.rec.send_time = now - directed_age;
       return 1;
     end
     // In the workload, rebuilt packets share the builder's pace of one record every record_gap cycles
