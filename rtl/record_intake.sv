@@ -825,9 +825,9 @@ module record_intake
         if (largest_here) begin
           largest_valid_q <= 1'b1;
         end
-        if (commit_here) begin
-          retire_hint_q <= 1'b1;
-        end else if (advance) begin
+        // The base moves by an advance or by a record queued from it, and a commit may land there:
+        // each can bring an ACK-only record to the base, so each calls for a look
+        if (commit_here | advance | (enqueued != 2'd0)) begin
           retire_hint_q <= 1'b1;
         end else if (retire_here) begin
           retire_hint_q <= 1'b0;
