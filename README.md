@@ -37,7 +37,7 @@ run 027's route but did not improve the worst setup slack (item 1).
 
 ## RTL
 
-The RTL is that of 1bffa37. It differs from the RTL of the layout runs 023 to 035 (28a1138) by
+The RTL is that of 32f0784. It differs from the RTL of the layout runs 023 to 035 (28a1138) by
 these repairs, each with a directed case in the declared bench runs `faults_fabric`,
 `faults_walker` or `faults_detector` that failed before the repair and passes after it:
 
@@ -58,6 +58,7 @@ these repairs, each with a directed case in the declared bench runs `faults_fabr
 | Range walker, record intake | a clear stays busy until every ACK frame of its connection has left the ACK buffer and the walker, so a frame from before the clear is dropped whole and never acknowledges the reused connection's records |
 | Loss detector | the arming job takes back the lead (GRANULARITY + MAX_ACK_DELAY) that built a waiting connection's deadline, so a write between a record and its PTO arming does not move that PTO |
 | Range walker | each frame's first job starts the frame's byte sums again, so a frame cut short by a clear leaves no bytes to the next frame's `cc_` report |
+| Record intake | a record queued from the base sets the quiet-retire hint, as a base advance does, so an ACK-only record that it brings to the base is retired quietly at once |
 
 Synthesis of the RTL of 5838d40, before the last two repairs, gives 165,895 cells (run 036),
 against 169,507 for 28a1138.
@@ -105,12 +106,12 @@ The RTL figures (bench, coverage, mutants, the ACK turnaround) are of the repair
 | Gate-level simulation of the synthesized and routed netlists | every run passes | every declared run passes on both netlists from four starts (24 of 24 items) | 037, sign-off `gatesim` |
 | Final netlist against the synthesized netlist | equivalent | equivalent (6 of 6 items) | 037, sign-off `equiv` |
 | RTL against the routed netlist | equivalent | fails: 4 of 6 items, 5,411 registers differ and 2,129 are not matched (item 11); run 023 passed | 037, sign-off `rtl` |
-| One-range ACK to record status and RTT written (`bench_ack1_cycles`) | at most 10 cycles | RTT write at edge 18 (`ack1_write_cycles`); the port bound that the bench prints is 41; the largest's pointer leaves at 10 (`ack1_release_cycles`) (item 5) | `make ack1-write` and `make function` at 01d4caf |
-| Four-range ACK over 64 packets (`bench_ack64_cycles`) | at most 40 cycles | 25 | `make function` at 01d4caf |
-| Records refused or stalled at one every two cycles (`bench_record_stall_cycles`) | 0 | 0 | `make function` at 01d4caf |
-| Bench on the RTL | every run passes | 12 of 12 declared runs, 16 of 16 items | `make function` at 01d4caf |
-| Line and branch coverage | at least 90% | 99.30% lines (2,120 of 2,135), 97.48% branches (890 of 913) | `make function` at 01d4caf |
-| Mutants caught | at least 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 19 of 20 control (95%); the survivors in item 8 | `make function` at 01d4caf |
+| One-range ACK to record status and RTT written (`bench_ack1_cycles`) | at most 10 cycles | RTT write at edge 18 (`ack1_write_cycles`); the port bound that the bench prints is 41; the largest's pointer leaves at 10 (`ack1_release_cycles`) (item 5) | `make ack1-write` at 01d4caf, `make function` at 32f0784 |
+| Four-range ACK over 64 packets (`bench_ack64_cycles`) | at most 40 cycles | 25 | `make function` at 32f0784 |
+| Records refused or stalled at one every two cycles (`bench_record_stall_cycles`) | 0 | 0 | `make function` at 32f0784 |
+| Bench on the RTL | every run passes | 12 of 12 declared runs, 16 of 16 items | `make function` at 32f0784 |
+| Line and branch coverage | at least 90% | 99.44% lines (2,121 of 2,133), 97.59% branches (890 of 912) | `make function` at 32f0784 |
+| Mutants caught | at least 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 19 of 20 control (95%); the survivors in item 8 | `make function` at 32f0784 |
 | Protocol models | no error | both pass, seven broken variants fail | 218e69f |
 | Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 18 passed; failed `rtl` and `clocks`, which had no pending row when the run started and have one now; open `mutants`, `size`, `routing`, `drc`, `lvs`, `slack`, `electrical` and `goals` (`bench_ack1_cycles`); run 023: SIGNOFF OPEN, 20 passed | 037 at 8d1638b (1 h 58 min, 12 jobs), figures in `runs/signoff.csv`; 023 at d84e127 |
 
@@ -239,7 +240,7 @@ Open, in order:
      the base, which an assertion checks in simulation only; a record forwarded within a chain
      of commits does not see a discard made during the chain, which can only over-count and
      happens only during a clear.
-   - mutants: at 01d4caf the directed runs catch 26 of 30 (bar 26) and 19 of 20 in control. By
+   - mutants: at 32f0784 (as at 01d4caf) the directed runs catch 26 of 30 (bar 26) and 19 of 20 in control. By
      reading of the RTL, not by proof: survivors 3 and 102 only add a write at the pointer
      store's write index while it does not advance, which the next push overwrites before any
      read; 15 (the reset value of the arming pointer) moves only the order of the first arming
