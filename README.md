@@ -106,7 +106,7 @@ The RTL figures (bench, coverage, mutants, the ACK turnaround) are of the repair
 | Gate-level simulation of the synthesized and routed netlists | every run passes | every declared run passes on both netlists from four starts (24 of 24 items) | 037, sign-off `gatesim` |
 | Final netlist against the synthesized netlist | equivalent | equivalent (6 of 6 items) | 037, sign-off `equiv` |
 | RTL against the routed netlist | equivalent | fails: 4 of 6 items, 5,411 registers differ and 2,129 are not matched (item 11); run 023 passed | 037, sign-off `rtl` |
-| One-range ACK to record status and RTT written (`bench_ack1_cycles`) | at most 10 cycles | RTT write at edge 18 (`ack1_write_cycles`); the port bound that the bench prints is 41; the largest's pointer leaves at 10 (`ack1_release_cycles`) (item 5) | `make ack1-write` at 01d4caf, `make function` at 32f0784 |
+| One-range ACK to record status and RTT written (`bench_ack1_cycles`) | at most 10 cycles | RTT write at edge 18 (`ack1_write_cycles`); the port bound that the bench prints is 41; the largest's pointer leaves at 10 (`ack1_release_cycles`) (item 5) | `make ack1-write` and `make function` at 32f0784 |
 | Four-range ACK over 64 packets (`bench_ack64_cycles`) | at most 40 cycles | 25 | `make function` at 32f0784 |
 | Records refused or stalled at one every two cycles (`bench_record_stall_cycles`) | 0 | 0 | `make function` at 32f0784 |
 | Bench on the RTL | every run passes | 12 of 12 declared runs, 16 of 16 items | `make function` at 32f0784 |
