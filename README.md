@@ -41,27 +41,28 @@ The RTL is that of 32f0784. It differs from the RTL of the layout runs 023 to 03
 these repairs, each with a directed case in the declared bench runs `faults_fabric`,
 `faults_walker` or `faults_detector` that failed before the repair and passes after it:
 
-| Unit | Repair |
-|---|---|
-| AHB registers | the crossing request is held low from the `hresetn` pin, so an access whose data phase meets the reset's first edge never reaches the core (it landed the bus's reset-time data, and could turn a CLEAR into a clear of another connection) |
-| AHB registers | a CLEAR of a connection at or above `CONNECTIONS` gets ERROR and has no effect (it was taken and released stale pointers) |
-| Range walker | a wait or free written at the housekeeping lookup's grant edge is kept, so no lost record is left waiting unqueued |
-| Range walker | the housekeeping mark is dropped when a frame's mark of the connection took one of its slots, so a pointer leaves once when an ACK and a quiet retire meet |
-| Range walker | a job is read oldest first after the largest, so lost records are queued at their base and in ascending order, and `used` cannot pass 32 |
-| Loss detector | a connection waiting for its PTO arming counts as expired from its record time plus the shortest PTO, so deadlines due together are served lowest-numbered first |
-| Loss detector, walker | a frame holds off its connection's expiry from the edge after its first beat's transfer |
-| RTT estimator | the RTT registers read 0 for a connection at or above `CONNECTIONS` |
-| Record intake | the ring-full crossing and the window check take off the base's advance, so `rec_ring_full` no longer rises below 24 places used |
-| Range walker | the quiet-retire hint is cleared during the housekeeping lookup, not after an empty read, so a record or base move at the lookup's grant is not lost and an ACK-only record at the base of a nearly full ring is retired |
-| Range walker | a requeue held back only by a full rebuild queue no longer stalls its connection, so its waiting records are queued once the queue has room, with no walker free needed |
-| Record intake | a record queued from the base leaves the span in the edge that adds it to the queued count, and a record forwarded past the commit ahead of it reads both from one edge, so no place is counted twice, no record that keeps the window is refused and `rec_ring_full` does not rise early |
-| Range walker, record intake | a clear stays busy until every ACK frame of its connection has left the ACK buffer and the walker, so a frame from before the clear is dropped whole and never acknowledges the reused connection's records |
-| Loss detector | the arming job takes back the lead (GRANULARITY + MAX_ACK_DELAY) that built a waiting connection's deadline, so a write between a record and its PTO arming does not move that PTO |
-| Range walker | each frame's first job starts the frame's byte sums again, so a frame cut short by a clear leaves no bytes to the next frame's `cc_` report |
-| Record intake | a record queued from the base sets the quiet-retire hint, as a base advance does, so an ACK-only record that it brings to the base is retired quietly at once |
+| Unit | Repair | Commit |
+|---|---|---|
+| AHB registers | the crossing request is held low from the `hresetn` pin, so an access whose data phase meets the reset's first edge never reaches the core (it landed the bus's reset-time data, and could turn a CLEAR into a clear of another connection) | 23729a3 (merged at bf15514) |
+| AHB registers | a CLEAR of a connection at or above `CONNECTIONS` gets ERROR and has no effect (it was taken and released stale pointers) | 83e7a77 (merged at bf15514) |
+| Range walker | a wait or free written at the housekeeping lookup's grant edge is kept, so no lost record is left waiting unqueued | b616ff9 (merged at 5838d40) |
+| Range walker | the housekeeping mark is dropped when a frame's mark of the connection took one of its slots, so a pointer leaves once when an ACK and a quiet retire meet | edc280b (merged at 5838d40) |
+| Range walker | a job is read oldest first after the largest, so lost records are queued at their base and in ascending order, and `used` cannot pass 32 | 7172159 (merged at 5838d40) |
+| Loss detector | a connection waiting for its PTO arming counts as expired from its record time plus the shortest PTO, so deadlines due together are served lowest-numbered first | 9feea86 (merged at 187d420) |
+| Loss detector, walker | a frame holds off its connection's expiry from the edge after its first beat's transfer | c0580a3 (merged at 187d420) |
+| RTT estimator | the RTT registers read 0 for a connection at or above `CONNECTIONS` | 0cb67b9 (merged at d58e421) |
+| Record intake | the ring-full crossing and the window check take off the base's advance, so `rec_ring_full` no longer rises below 24 places used | 7206a19 (merged at 187d420) |
+| Range walker | the quiet-retire hint is cleared during the housekeeping lookup, not after an empty read, so a record or base move at the lookup's grant is not lost and an ACK-only record at the base of a nearly full ring is retired | 259f937 |
+| Range walker | a requeue held back only by a full rebuild queue no longer stalls its connection, so its waiting records are queued once the queue has room, with no walker free needed | 2b1a445 |
+| Record intake | a record queued from the base leaves the span in the edge that adds it to the queued count, and a record forwarded past the commit ahead of it reads both from one edge, so no place is counted twice, no record that keeps the window is refused and `rec_ring_full` does not rise early | 68f24a9 (merged at 1fdfde6) |
+| Range walker, record intake | a clear stays busy until every ACK frame of its connection has left the ACK buffer and the walker, so a frame from before the clear is dropped whole and never acknowledges the reused connection's records | 7ff14ae (merged at 2611027) |
+| Loss detector | the arming job takes back the lead (GRANULARITY + MAX_ACK_DELAY) that built a waiting connection's deadline, so a write between a record and its PTO arming does not move that PTO | 2929931 (merged at 7f5b222) |
+| Range walker | each frame's first job starts the frame's byte sums again, so a frame cut short by a clear leaves no bytes to the next frame's `cc_` report | c853c92 (merged at e286e92) |
+| Record intake | a record queued from the base sets the quiet-retire hint, as a base advance does, so an ACK-only record that it brings to the base is retired quietly at once | 32f0784 |
 
-Synthesis of the RTL of 5838d40, before the last two repairs, gives 165,895 cells (run 036),
-against 169,507 for 28a1138.
+Synthesis of the RTL of 32f0784 gives 169,044 cells (35,352 um2, 23,319 registers) and 155,793
+by the sign-off `size` count, buffers and ties aside (run 042, `signoff run --only size` at
+b94499b), against 169,507 cells after synthesis for 28a1138.
 
 The outline is fixed from run 015, whose scan-inserted netlist filled 49.9% of the core (own
 `utilization` check, target 50%). The die is 335.34 x 223.56 um (74,969 um2) and the core
