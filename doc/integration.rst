@@ -169,5 +169,5 @@ the hand-off views above.
 The README reports the routed layouts that the flow has produced and lists
 every target against its measured figure, naming the run and commit behind
 each. None of them is signed off. The full sign-off run of the latest layout
-(run 037) has failing checks, timing, routing, DRC, LVS and the comparison of
-the RTL with the routed netlist among them, each listed in the README.
+(run 043) has failing checks, timing, routing, DRC and LVS among them, each
+listed in the README.

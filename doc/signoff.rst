@@ -119,10 +119,11 @@ unknown value, only a wrong one.
 Latest figures
 ==============
 
-The latest final database is run 037's, the RTL of 2b1a445 laid out from
-synthesis with the flow's defaults, detailed routing with iterations 0 to 4 and
-parasitics extracted by the flow. The checks ran with ``make own-checks`` beside
-the full sign-off run at 8d1638b.
+The latest final database is run 043's, the RTL of 32f0784 laid out from
+synthesis with the flow's defaults up to the clock tree, global routing
+without the repair after it, detailed routing with iterations 0 and 1 and
+parasitics extracted by the flow. The checks ran with ``make own-checks``
+beside the full sign-off run at b94499b.
 
 .. list-table::
    :header-rows: 1
@@ -133,27 +134,27 @@ the full sign-off run at 8d1638b.
      - result
    * - ``scan_shift.sh``
      - ``6_final.v`` with its chain list
-     - PASS, 17 chains, 23,176 flops
+     - PASS, 17 chains, 23,319 flops
    * - ``reset_known.sh``
      - ``1_2_yosys.v`` of the same run
-     - PASS, 40 control bits known for 400 cycles after reset
+     - PASS, 40 control bits known in every sample through 400 core cycles
+       after reset
    * - ``clock_tree.sh``
      - ``6_final.odb`` with ``6_final.spef``
-     - FAIL, at SS 397.8 ps insertion and 109.4 ps skew in both modes
-       (289.6 ps and 94.5 ps at FF); worst clock-pin slew 182.3 ps at SS,
+     - FAIL, at SS 426.9 ps insertion and 140.7 ps skew in both modes
+       (317.5 ps and 123.6 ps at FF); worst clock-pin slew 223.6 ps at SS,
        with no SDC limit
    * - ``cell_mix.py``
      - ``6_final.v``
-     - PASS, 95.1% of 23,176 flops gated (limit 90%), SLVT 9.3% of 184,828
+     - PASS, 95.2% of 23,319 flops gated (limit 90%), SLVT 9.2% of 186,812
        cells
    * - ``power_ratio.sh``
      - ``6_final.v`` with ``6_final.spef``
-     - FAIL, 15.67 mW idle against 26.41 mW at full load (59.3%, limit
-       15%), windows 826 to 11,725 ns and 12,546 to 15,326 ns, all 665,241
-       pins annotated
+     - FAIL, 15.63 mW idle against 26.04 mW at full load (60.0%, limit
+       15%), windows 826 to 11,615 ns and 12,466 to 15,246 ns
    * - ``gds_layers.py``
      - ``6_final.gds``
      - PASS, no shape on V7, M8, V8 or M9
    * - ``utilization.tcl``
      - ``2_1_floorplan.odb`` against the core of ``6_final.odb``
-     - PASS, 49.9% of the core (the fixed outline)
+     - PASS, 50.2% of the core (the fixed outline)

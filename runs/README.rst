@@ -313,3 +313,35 @@ says otherwise. Runs 001 and 002 used the first RTL, the working tree before com
      - not routed
      - not routed
      - as run 038; densest 5 um window 0.59 (run 038: 0.85 at the channel tops)
+   * - `040 <040-quiet-retire-mend.rst>`_ the RTL of 32f0784 (all five mends) with the flow's defaults, from synthesis at 7 threads
+     - lost with its machine during the repair after global routing
+     - -341.5 before and -72.7 after the placement repair; -267.2 after the tree
+     - -8,258 placed; -395,044 after the tree
+     - +9.0 after the tree
+     - 0
+     - not routed
+     - 35,352 um2 after synthesis, 23,319 scan flops
+   * - `041 <040-quiet-retire-mend.rst>`_ as run 040 with ``RETX_CHANNEL_OUTSIDE=1``
+     - lost with its machine during the repair after global routing
+     - -93.6 after the placement repair; -340.7 after the tree; -338.9 in the repair after global routing when lost
+     - -64,000 placed; -593,700 after the tree
+     - +9.2 after the tree
+     - 0
+     - not routed
+     - as run 040
+   * - `042 <042-mended-rtl-layout.rst>`_ run 040 again (RTL of 32f0784, flow's defaults, 7 threads)
+     - global route with its repair
+     - -341.5 before and -72.7 after the placement repair; -267.2 after the tree; -170.9 at move 1,291 of the repair after global routing (from -445.9), stopped before it ended
+     - -8,258 placed; -395,044 after the tree
+     - +9.0 after the tree (4,908 hold buffers)
+     - 0
+     - not routed
+     - 169,044 cells after synthesis (35,352 um2), 155,793 by ``size``
+   * - `043 <042-mended-rtl-layout.rst>`_ run 042's tree-stage database, global route without its repair, detailed route iterations 0 and 1, GDS, views and the full sign-off run
+     - detailed route, iterations 0 and 1; fill, final report and GDS; ``make signoff``
+     - -505.9 at SS routed (flow's final report); -505.9 at SS and -167.9 at TT (``slack``)
+     - -1,107,989 routed at SS (flow's final report)
+     - -77.2 routed (flow's final report); -73.5 at FF (``slack``)
+     - 0
+     - 107,989 after iteration 0, 38,438 after iteration 1; ``drc`` 2,868 markers, ``lvs`` 953 shorts, ``electrical`` 2,660 slew pins at SS; the sign-off run stopped before its verdict (``routing`` and 11 more checks not reported)
+     - as run 042

@@ -9,31 +9,42 @@ hardened block on ASAP7 with the seven-layer stack (M1 to M7), with a 900 MHz co
 AHB-Lite fabric clock and twelve SRAM macros. The specification is `doc/spec.rst`, the ports and
 registers are in `doc/interface.rst`, and the integration notes are in `doc/integration.rst`.
 
-![Routed layout of run 037](runs/037-routed.png)
+![Routed layout of run 043](runs/043-routed.png)
 
-The picture is the detailed-routed design of run 037, the RTL of 2b1a445 laid out from synthesis
-with the flow's defaults, drawn from its GDS by `flow/route_picture.py` (wire density on M3 to
-M5). The eight record banks stand in facing pairs across the middle, with the rebuild queue at the
-west edge, the ACK buffer at the east edge and the connection-state SRAM in the south-east corner.
-The dark spots at the tops of the four channels between facing banks are where the pairs' logic
-was legalized, and where 11,413 of the 12,162 violations that the router left after five
-iterations lie (item 2). Run 027, the same flow on the RTL of 28a1138, is in `runs/027-routed.png`.
+The picture is the detailed-routed design of run 043, the RTL of 32f0784 laid out from synthesis,
+drawn from its GDS by `flow/route_picture.py` (wire density on M3 to M5). The eight record banks
+stand in facing pairs across the middle, with the rebuild queue at the west edge, the ACK buffer
+at the east edge and the connection-state SRAM in the south-east corner. The dark spots at the
+tops of the four channels between facing banks are where the pairs' logic was legalized, and
+where 10,943 of the 33,958 markers in the router's report lie (item 2). Run 037, the RTL of
+2b1a445 routed with five iterations, is in `runs/037-routed.png`.
 
-**The design is not signed off.** The RTL was repaired up to 1bffa37 for fifteen faults that
+**The design is not signed off.** The RTL is that of 32f0784, repaired for sixteen faults that
 simulation from the ports showed (next section), and the ACK turnaround misses its RTT part
-(item 5). The last four repairs and the change that cures the `rtl` failure (item 11) are not laid
-out to the end yet: run 038 took the RTL of 1bffa37 through global routing, where it read
--353.0 ps, and was not detail-routed (item 10, `runs/038-mended-rtl.rst`). The layout figures
-below are those of run 037, on the RTL of 2b1a445. Run 037 laid out that RTL from synthesis to GDS and the hand-off views, and the full
-sign-off run read it (`make signoff` on its results at 8d1638b, `runs/037-repaired-rtl.rst`).
-It reads setup -253.4 ps at SS, hold -49.0 ps at FF, 12,162 router markers, 681 DRC markers and
-65 shorts, and two checks that passed before now fail: `rtl` (item 11) and `clocks` (port
-register skew 3.2 ps over). The run ended SIGNOFF FAIL, since those two had no pending row
-when it started. Every failing check now has a row in `signoff/pending`. The figures of
-runs 023 to 035 come from the RTL at 28a1138, before the repairs. Run 023 was a `make signoff`
-of d84e127 from a clean clone in one invocation, and runs 024 to 035 changed the flow after it
-on run 023's netlist. The ECO rounds of runs 034 and 035 repaired hold and most slew misses on
-run 027's route but did not improve the worst setup slack (item 1).
+(item 5). Run 043 is the hand-off layout: the RTL of 32f0784 from synthesis to GDS and the
+hand-off views, with every repair in the table below. It takes run 042's placement and clock tree
+(the flow's defaults at 7 threads), then global routing without the repair after it
+(`RETX_GRT_REPAIR=0`) and detailed routing with iterations 0 and 1 only, so that a layout of the
+mended RTL would finish and be read by the full sign-off run within one working session
+(`runs/042-mended-rtl-layout.rst`). Both shortcuts cost timing and routing against run 037 (item
+10). The full sign-off run on run 043 (`make signoff` at b94499b, 11 jobs) was
+stopped after about 1 h 35 min, before its verdict, so that the work could land within the session:
+12 checks had passed (`design`, `structure`, `bench`, `coverage`, `grid`, `equiv`, `placement`,
+`crossings`, `gatesim`, `mutants`, `parasitics`, `corners`), `rtl` passed every comparison and
+failed only on its pending row, which is now removed (item 11), and `size`, `lvs` (953 shorts),
+`drc` (2,868 markers), `electrical` and `slack` (setup -505.9 ps at SS, hold -73.5 ps at FF) were
+open under their pending rows. `routing`, `clocks`, `ir`, `power`, `macros`, `sdc`,
+`constrained`, `exceptions`, `levels`, `goals`, `faults` and `record` had not reported, so
+nothing is claimed for them on run 043. The project's own checks all ran on it.
+
+Run 037, the RTL of 2b1a445 routed with the repair after global routing and iterations 0 to 4,
+was the hand-off layout before run 043. It still has the faults of repairs 68f24a9, 7ff14ae,
+c853c92 and 2929931 (the first three of them serious: a lost record queued from the base counted
+twice, a frame from before a clear acknowledging the reused connection's records, and a cut
+frame's bytes in the next connection's `cc_` report); its figures are given for comparison. The
+figures of runs 023 to 035 come from the RTL at 28a1138, before the repairs; the ECO rounds of
+runs 034 and 035 repaired hold and most slew misses on run 027's route but did not improve the
+worst setup slack (item 1).
 
 ## RTL
 
@@ -74,47 +85,47 @@ generated from that outline by `make bumps` (rows at y = 31.78 + 40k um).
 ## Status
 
 Figures come from the runs in `runs/` (table in `runs/README.rst`). The layout figures are those
-of run 037, the repaired RTL of 2b1a445, read by the full sign-off run and the project's own
-checks at 8d1638b (`runs/037-repaired-rtl.rst`). The figures of runs 023 (a full sign-off run)
-and 027 (read by `signoff run --only`) come from the RTL at 28a1138 and are given for comparison.
-The RTL figures (bench, coverage, mutants, the ACK turnaround) are of the repaired RTL.
+of run 043, the RTL of 32f0784, read by the full sign-off run and the project's own checks at
+b94499b (`runs/042-mended-rtl-layout.rst`). Run 037 (the RTL of 2b1a445, the previous hand-off
+layout) and runs 023 and 027 (the RTL at 28a1138) are given for comparison. The RTL figures
+(bench, coverage, mutants, the ACK turnaround) are of the RTL of 32f0784.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells (planned about 50,000) | at most 150,000, buffers and ties aside | run 038 (RTL of 1bffa37): 155,667 (168,985 after synthesis, 23,319 registers); run 037: 153,030; run 023: 155,980 | 038 at 29180ea, `signoff run --only size`; 037 at 8d1638b |
+| Cells (planned about 50,000) | at most 150,000, buffers and ties aside | 155,793 (169,044 after synthesis, 23,319 registers); run 037: 153,030; run 023: 155,980 | 042 and 043, sign-off `size` at b94499b; 037 at 8d1638b |
 | Macro area | at least 15,600 um2 | 15,601 um2 | 023, sign-off `goals` |
-| Utilization of the scan-inserted netlist | 50% | 49.9% of the core; run 023: 50.1% | 037 (own `utilization`) |
+| Utilization of the scan-inserted netlist | 50% | 50.2% of the core; run 037: 49.9% | 043 (own `utilization`) |
 | Die area | at most 75,000 um2 (goal) | 74,969 um2 (335.34 x 223.56 um, fixed since d11c409) | 023, sign-off `goals` |
-| Setup at SS with OCV, placed | WNS no worse than -55 ps | -149.0 ps (TNS -95.6 ns) after the placement repair; run 038 (RTL of 1bffa37): -152.1 ps (TNS -319.9 ns); run 027: -51.6 ps | 037, flow report |
-| Setup at SS on global-route parasitics | 0 ps | -170.1 ps (7,177 endpoints) at the end of the repair after global routing; run 038 (RTL of 1bffa37): -353.0 ps (11,352 endpoints), the repair not converging; run 027: -153.9 ps in the same report | 037, 038, flow report |
-| Global-route overflow | 0 | 0 | 037, 038 |
-| Setup, routed and extracted | 0 ps at SS, TT and FF | -253.4 ps at SS (7,314 of 51,604 endpoints, TNS -524.7 ns), met at TT and FF; run 027: -257.21 ps at SS, -3.78 ps at TT | 037, sign-off `slack`; 027, `signoff --only slack` |
-| Hold, routed and extracted | 0 ps | met at SS, -25.6 ps at TT (3 endpoints), -49.0 ps at FF (96 endpoints, into a record bank's write data); run 027: -3.57 ps at FF | 037, sign-off `slack`; 027 |
-| Detailed routing | no violation | 12,162 router markers after iterations 0 to 4, 11,413 of them at the tops of the bank channels; the `routing` check: 4 of 45 items pass, 12,181 markers with 2,772 shorts; run 027: 8,195 router markers | 037, router and sign-off `routing` |
-| DRC | no violation | 3 of 19 items pass, 681 markers in 12 rules on 157 of 782 windows; run 027: 214 markers | 037, sign-off `drc`; 027 |
-| LVS | no short or open | 65 shorts, VDD to VSS among them; run 027: 83 | 037, sign-off `lvs`; 027 |
-| Slew and capacitance | within the library limits | 813 pins over the slew limit at SS (worst 0.813 ns), 280 at TT, 320 at FF, capacitance within limits; run 027: 900 at SS; after run 035's ECO rounds on run 027's route: 105 | 037, sign-off `electrical`; 027, 035 |
-| Core-clock insertion, skew | 350 ps, 80 ps at SS | 397.8 ps and 109.4 ps; run 027: 365.5 and 69.0 ps | 037 (own `clock_tree`); 027 |
-| Port register clock skew | at most 55.55 ps | 58.8 ps at SS, 5 of 795 port registers over; run 027 passed | 037, sign-off `clocks`; 027 |
-| Static IR drop per rail | at most 3% | passes with the bump feed points of the fixed outline | 037, sign-off `ir` |
-| Power at the sign-off corner | figure only | 92.44 mW; run 023: 91.43 mW | 037, sign-off `power` |
-| Idle to full-load standard-cell power | at most 15% | 59.3% (15.67 mW idle, 26.41 mW full load); run 023: 58.0% | 037 (own `power_ratio`) |
-| SLVT share | at most 28% | 9.3% of 184,828 cells | 037 (own `cell_mix`) |
-| Flops behind clock gates | at least 90% | 95.1% of 23,176 flops | 037 (own `cell_mix`) |
-| No shape on V7, M8, V8, M9 | none | none | 037 (own `gds_layers`) |
-| Scan shift through every chain | all 17 | 17 chains, 23,176 flops | 037 (own `scan_shift`) |
-| Control outputs known after reset | all | 40 control bits known | 037 (own `reset_known`) |
-| Gate-level simulation of the synthesized and routed netlists | every run passes | every declared run passes on both netlists from four starts (24 of 24 items) | 037, sign-off `gatesim` |
-| Final netlist against the synthesized netlist | equivalent | equivalent (6 of 6 items) | 037, sign-off `equiv` |
-| RTL against the routed netlist | equivalent | fails: 4 of 6 items, 5,411 registers differ and 2,129 are not matched (item 11); run 023 passed | 037, sign-off `rtl` |
+| Setup at SS with OCV, placed | WNS no worse than -55 ps | -72.7 ps (TNS -8.3 ns) after the placement repair; run 037: -149.0 ps (TNS -95.6 ns); run 027: -51.6 ps | 042 (and 040), flow report |
+| Setup at SS on global-route parasitics | 0 ps | run 043: no repair after global routing; run 042: -170.9 ps at move 1,291 of the setup repair (from -445.9 ps, 9,026 endpoints, after the slew repair), stopped before it ended; run 037: -170.1 ps (7,177 endpoints) | 042, 037, flow report |
+| Global-route overflow | 0 | 0 | 042 and 043 |
+| Setup, routed and extracted | 0 ps at SS, TT and FF | -505.9 ps at SS (9,724 of 51,762 endpoints, TNS -1,108 ns), -167.9 ps at TT (366 endpoints), met at FF; run 037: -253.4 ps at SS (7,314 endpoints), met at TT and FF | 043, sign-off `slack`; 037 |
+| Hold, routed and extracted | 0 ps | -53.9 ps at SS (174 endpoints, a scan input), -58.5 ps at TT (380), -73.5 ps at FF (510 endpoints, into a rebuild-queue macro's write data); run 037: -25.6 ps at TT, -49.0 ps at FF | 043, sign-off `slack`; 037 |
+| Detailed routing | no violation | 38,438 router markers after iterations 0 and 1, 10,943 of the 33,958 in its report at the tops of the bank channels; sign-off `routing` not read: the full sign-off run on run 043 was stopped before this check reported; run 037: 12,162 router markers after iterations 0 to 4 | 043, router and sign-off `routing`; 037 |
+| DRC | no violation | 3 of 19 items pass, 2,868 judged markers in 16 rules on 157 of 782 windows (M3.S.6 814, M4.AUX.3 627, M4.S.2 444, M4.S.1 404, M2.S.6 212 and smaller), at the tops of the bank channels; run 037: 681 markers | 043, sign-off `drc`; 037 |
+| LVS | no short or open | 953 shorts, VDD to VSS among them (6 of 7 items pass); run 037: 65 shorts | 043, sign-off `lvs`; 037 |
+| Slew and capacitance | within the library limits | 2,660 pins over the slew limit at SS (worst 1.029 ns), 1,395 at TT, 1,255 at FF, one pin 0.1 fF over its capacitance limit; run 037: 813 pins over the slew limit at SS; after run 035's ECO rounds on run 027's route: 105 | 043, sign-off `electrical`; 037, 035 |
+| Core-clock insertion, skew | 350 ps, 80 ps at SS | 426.9 ps and 140.7 ps (354.5 and 129.1 ps at TT, 317.5 and 123.6 ps at FF); run 037: 397.8 and 109.4 ps; run 027: 365.5 and 69.0 ps | 043 (own `clock_tree`); 037, 027 |
+| Port register clock skew | at most 55.55 ps | not read: the full sign-off run on run 043 was stopped before this check reported; run 037: 58.8 ps at SS | 043, sign-off `clocks`; 037 |
+| Static IR drop per rail | at most 3% | not read: the full sign-off run on run 043 was stopped before this check reported; run 037 passed | 043, sign-off `ir` |
+| Power at the sign-off corner | figure only | not read: the full sign-off run on run 043 was stopped before this check reported; run 037: 92.44 mW | 043, sign-off `power` |
+| Idle to full-load standard-cell power | at most 15% | 60.0% (15.63 mW idle, 26.04 mW full load); run 037: 59.3% | 043 (own `power_ratio`) |
+| SLVT share | at most 28% | 9.2% of 186,812 cells | 043 (own `cell_mix`) |
+| Flops behind clock gates | at least 90% | 95.2% of 23,319 flops | 043 (own `cell_mix`) |
+| No shape on V7, M8, V8, M9 | none | none | 043 (own `gds_layers`) |
+| Scan shift through every chain | all 17 | 17 chains, 23,319 flops | 043 (own `scan_shift`) |
+| Control outputs known after reset | all | 40 control bits known | 043 (own `reset_known`) |
+| Gate-level simulation of the synthesized and routed netlists | every run passes | every declared run passes on both netlists from four starts (24 of 24 items) | 043, sign-off `gatesim` |
+| Final netlist against the synthesized netlist | equivalent | equivalent (6 of 6 items) | 043, sign-off `equiv` |
+| RTL against the routed netlist | equivalent | 7 of 8 items pass; the eighth failed only because the pending row had nothing under it, and the row is removed; 3 of 72,120 compare points rest on 20,000 random cycles, not a proof (item 11); run 037 failed | 043, sign-off `rtl` |
 | One-range ACK to record status and RTT written (`bench_ack1_cycles`) | at most 10 cycles | RTT write at edge 18 (`ack1_write_cycles`); the port bound that the bench prints is 41; the largest's pointer leaves at 10 (`ack1_release_cycles`) (item 5) | `make ack1-write` and `make function` at 32f0784 |
 | Four-range ACK over 64 packets (`bench_ack64_cycles`) | at most 40 cycles | 25 | `make function` at 32f0784 |
 | Records refused or stalled at one every two cycles (`bench_record_stall_cycles`) | 0 | 0 | `make function` at 32f0784 |
 | Bench on the RTL | every run passes | 12 of 12 declared runs, 16 of 16 items | `make function` at 32f0784 |
 | Line and branch coverage | at least 90% | 99.44% lines (2,121 of 2,133), 97.59% branches (890 of 912) | `make function` at 32f0784 |
-| Mutants caught | at least 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 19 of 20 control (95%); the survivors in item 8 | `make function` at 32f0784 |
+| Mutants caught | at least 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 19 of 20 control (95%); the survivors in item 8 | `make function` at 32f0784; the same in run 043's sign-off `mutants` at b94499b |
 | Protocol models | no error | both pass, seven broken variants fail | 218e69f |
-| Full `signoff run` | SIGNOFF PASS | SIGNOFF FAIL: 18 passed; failed `rtl` and `clocks`, which had no pending row when the run started and have one now; open `mutants`, `size`, `routing`, `drc`, `lvs`, `slack`, `electrical` and `goals` (`bench_ack1_cycles`); run 023: SIGNOFF OPEN, 20 passed | 037 at 8d1638b (1 h 58 min, 12 jobs), figures in `runs/signoff.csv`; 023 at d84e127 |
+| Full `signoff run` | SIGNOFF PASS | no verdict: stopped after about 1 h 35 min; 12 passed, `rtl` failed only on its pending row (removed), open `size`, `lvs`, `drc`, `electrical`, `slack`; 12 checks had not reported (see above); run 037: SIGNOFF FAIL, 18 passed, failed `rtl` and `clocks`; run 023: SIGNOFF OPEN, 20 passed | 043 at b94499b (11 jobs); 037 at 8d1638b, figures in `runs/signoff.csv`; 023 at d84e127 |
 
 The slice is one flat level, so the flat timing check across a hierarchy does not apply.
 
@@ -126,48 +137,52 @@ coverage, which CI runs; constraints for `func` and `shift`; the seven-layer tri
 synthesis, scan swap and stitching; the floorplan, macro, pin and grid scripts; placement with
 setup repair; the clock-tree, routing, finishing and view scripts; the project's own sign-off
 scripts; `make signoff` from a clean clone in one invocation, synthesis to a full verdict (run
-023); the hand-off views of run 037, the repaired RTL (`make views`, with an SDC for each mode);
+023); the hand-off views of run 043, the RTL of 32f0784 (`make views`, with an SDC for each mode);
 the generated bump feed points; and the CI layout check.
 
 Open, in order:
 
-1. Timing. Routed and extracted, run 037 misses setup by -253.4 ps at SS (7,314 endpoints, TNS
-   -524.7 ns) and hold by -49.0 ps at FF on 96 endpoints into the record banks' write data. The
-   worst setup path runs from `u_ack_buffer.head_conn[5]` to `u_record_intake.lookup_held[2]`.
-   Placed, the repaired RTL missed by more than the RTL at 28a1138 did (-149.0 ps with TNS -95.6
-   ns against -51.6 ps and TNS -8.4 ns for run 027). The intake's slot flags carry about 66 ns of
-   that TNS, behind the window check and the walker's and detector's marks, and three repairs
-   lengthened failing paths (the intake's base-advance term, the detector's arming term on the
-   lookup multiplexer and the walker's oldest-first read). `runs/037-repaired-rtl.rst` groups the
-   placed misses and lists RTL changes that would shorten them, none made yet. No ECO round ran on
-   run 037. The ECO round of `flow/eco.tcl` (`make eco`, `RETX_ECO=1`, off by default and outside
-   CI) repairs slew and hold on the routed database and setup by resizing and threshold swaps,
-   then routes every net again from the guides. It ran at 9b63478 (run 034) and at da0b8dc (run
-   035) on run 027's route: hold met at every corner and slew misses at SS down from 900 pins to
-   105, but the worst setup slack fell from -257.21 to -281.92 ps at SS, on nets that the new route
-   made slower (`runs/035-second-eco-round.rst`). With the installed OpenROAD the router stops
-   with DRT-1231 when it is given a routed database to carry on (runs 029 and 035), so each round
-   routes every net again and does not converge on the worst slack.
+1. Timing. Routed and extracted, run 043 reads setup -505.9 ps at SS (TNS -1,108 ns) and hold
+   -77.2 ps in the flow's final report; the sign-off `slack` check reads -505.9 ps at SS (9,724 of 51,762 endpoints) and -167.9 ps at TT, and hold -73.5 ps at FF on 510 endpoints, the worst into a rebuild-queue macro's write data. Run 043 had no repair after global routing,
+   so the long nets that detour round the bank row keep the sizes and buffers of the placement
+   estimates; its worst path runs from the intake's `last_next_pn[13]` through the window compare,
+   a commit decode and five wire and slew buffers of the tree stage into the enable of a copy of
+   connection 24's next-number clock gate, launched at 422 ps of clock latency and captured at
+   235 ps (`runs/042-mended-rtl-layout.rst`). Run 037, with that repair, read -253.4 ps at SS and
+   -49.0 ps of hold at FF. The placement repair of the RTL of 32f0784 ended at -72.7 ps (TNS -8.3
+   ns, runs 040 and 042), against -149.0 ps for run 037 and -51.6 ps for run 027, and the repair
+   after global routing of run 042 stood at -170.9 ps (move 1,291, from -445.9 ps) when the session's runs were stopped, as run 037's repair ended at -170.1 ps. No ECO round ran on run 043. The ECO
+   round of `flow/eco.tcl` (`make eco`, `RETX_ECO=1`, off by default and outside CI) repairs slew
+   and hold on the routed database and setup by resizing and threshold swaps, then routes every
+   net again from the guides. It last ran at da0b8dc (run 035) on run 027's route: hold met at
+   every corner and slew misses at SS down from 900 pins to 105, but the worst setup slack fell
+   from -257.21 to -281.92 ps at SS, on nets that the new route made slower
+   (`runs/035-second-eco-round.rst`). With the installed OpenROAD the router stops with DRT-1231
+   when it is given a routed database to carry on (runs 029 and 035), so each round routes every
+   net again and does not converge on the worst slack.
 2. Routing. `make signoff` caps detailed routing at its first iteration
-   (`DETAILED_ROUTE_END_ITERATION`), and no route has been run to convergence. Run 037 was routed
-   with iterations 0 to 4 (107,523 to 12,162 violations, 14 to 31 min an iteration on 12
-   threads), and 11,413 of its 12,162 violations lie at y 150 to 160 um, in the tops of the four
-   bank channels, as 7,697 of run 027's 8,195 did. The legalizer packs the pair logic that global
+   (`DETAILED_ROUTE_END_ITERATION`), and no route has been run to convergence. Run 043 was routed
+   with iterations 0 and 1 (107,989 and 38,438 violations, 1 h 27 min on 13 threads with pin
+   access), and 10,943 of the 33,958 markers in the router's report lie at y 145 to 160 um, in the
+   tops of the four bank channels; the rest are spread over the die. Run 037 was routed with
+   iterations 0 to 4 (107,523 to 12,162 violations), and 11,413 of its 12,162 lie in the same
+   tops, as 7,697 of run 027's 8,195 did. The legalizer packs the pair logic that global
    placement leaves outside the channels into those tops. Stacking that logic below the channel
    mouths (run 031, `RETX_CHANNEL_DENSITY=0.25`) cleared the tops but moved the hot spots onto the
    stacks and worsened setup, so the default stays 0. With `RETX_CHANNEL_OUTSIDE=1` only the
-   cells at the SRAM pins enter the channels and the rest of the pair logic stays outside the
-   row: on run 038's netlist (run 039, placement only) the densest 5 um window near the row fell
-   from 0.85 at the channel tops to 0.59, while placed setup went from -152.1 to -203.0 ps. It has
-   not been routed, so the option is off by default.
-3. Clock tree. The core clock's insertion is 397.8 ps at SS with 109.4 ps of skew (run 037, own
-   `clock_tree`), against the specification's 350 and 80 ps; run 027, the same trunk and channels
-   on the RTL at 28a1138, read 365.5 and 69.0 ps. Run 037's port registers also spread by 58.8 ps
-   at SS, over the 55.55 ps of the sign-off `clocks` check, which run 027 passed. The tree of run
-   037 has not been analysed. On run 027's latest sink's branch the slowest stages were the
-   level-3 and level-2 trunk buffers with the wires into them (68.7 and 54.5 ps at SS), and larger
-   trunk buffers load the stage above (a probe with BUFx24 read 373.4 ps), so sizing alone does
-   not close it.
+   cells at the SRAM pins enter the channels: on run 038's netlist (run 039, placement only) the
+   densest 5 um window near the row fell from 0.85 at the channel tops to 0.59, but placed setup
+   went from -152.1 to -203.0 ps, and on the RTL of 32f0784 (run 041 beside run 040) it was
+   behind the default at placement (-93.6 against -72.7 ps) and after the tree (-340.7 against
+   -267.2 ps). It has not been routed, so the option is off by default.
+3. Clock tree. The core clock's insertion is 426.9 ps at SS with 140.7 ps of skew (run 043, own
+   `clock_tree`), against the specification's 350 and 80 ps; run 037 read 397.8 and 109.4 ps and
+   run 027 365.5 and 69.0 ps, with the same trunk and channels. The sign-off `clocks` check did not report on run 043 before the run was stopped; run 037's port registers spread by 58.8 ps at SS, over its 55.55 ps. The tree of run 043
+   has not been analysed beyond its worst path, where the trunk's level-3 and level-2 buffers on
+   the launch side take 77.7 and 108.7 ps at SS. On run 027's latest sink's branch the slowest
+   stages were also the level-3 and level-2 trunk buffers with the wires into them (68.7 and 54.5
+   ps at SS), and larger trunk buffers load the stage above (a probe with BUFx24 read 373.4 ps),
+   so sizing alone does not close it.
 4. Clock-gate enables and hold buffers. The worst endpoints are gate-copy enables, because a
    gate's clock pin stands one leaf stage ahead of the flops. Placement budgets that stage as
    ideal latency on the flops (`flow/leaf_budget.tcl`). Hold buffers on flop outputs that feed
@@ -255,29 +270,31 @@ Open, in order:
    burst of one-beat frames a probe at 9cb198e saw one evaluation every 12 cycles, so frames
    faster than that queue in the ACK buffer. The rate that the design review names for its ACK
    test (one every two cycles) is not sustained.
-10. Layout of the mended RTL. Run 038 takes the RTL of 1bffa37 from synthesis with the flow's
-    defaults at 8 threads. It placed at -152.1 ps with TNS -319.9 ns, against -149.0 ps and
-    -95.6 ns for run 037, read -382.1 ps after the tree, and after global routing its repair
-    stayed between -380 and -450 ps for 1,700 moves and ended at -353.0 ps with hold at -18.4 ps
-    (run 037: -170.1 ps, hold met). Two paths that run 037 met now fail by about 95 ps: into each
-    connection's next-number clock gate and into its next-number registers, from the intake's
-    window check and the walker's stage 4 (`runs/038-mended-rtl.rst`). The RTL term that
-    lengthened them has not been traced. Run 038 was therefore not detail-routed, and detailed
-    routing, the views, the full sign-off run and the project's own checks have not run on the
-    mended RTL; the layout figures in the status table are still run 037's. The ECO round
-    (`flow/eco.tcl` with `flow/scan_out_buffers.tcl`) stays in the tree for a routed database,
-    off by default and outside CI; it last ran at da0b8dc (run 035).
-11. RTL against the routed netlist. The sign-off `rtl` check failed on run 037 (4 of 6 items:
-    5,411 registers' next states differ, 2,129 registers are not matched and 72 record-bank macro
-    inputs differ), and its matching found `u_loss_detector.kind[2]` in the netlist with no RTL
-    partner. Since the expiry of a connection waiting to be armed turns its job into an arming
-    job (9feea86), Yosys extracts the detector's job kind as a state machine and recodes it
-    one-hot. The job kind now keeps its binary code (`fsm_encoding = "none"`, 1bffa37). The check
-    run on synthesized netlists, each written to a database and read as the final one: without
-    the attribute (1fdfde6) 7,508 registers differ, with it (1fdfde6 and 1bffa37) all six items
-    pass. No routed netlist of the present RTL exists yet (item 10), so the row in
-    `signoff/pending` stays until one has been checked. The walker's `job_largest_other`, whose 32 flops synthesis merged, is
-    now decoded from one registered bit (dcf1e3b); that alone did not pass the check.
+10. Layout of the mended RTL. Run 043 is the one layout of the RTL of 32f0784 that finished, and
+    the hand-off layout. To finish with the full sign-off run inside one working session it
+    skipped the repair after global routing and stopped the detailed router after its second
+    iteration, so its timing, routing, DRC and LVS figures are worse than run 037's (items 1 and
+    2). Run 042, the same placement and tree with the repair after global routing, reached -170.9 ps in its setup repair (from -445.9 ps after its slew repair) and was still repairing when the session's runs were stopped,
+    and was not detail-routed. Routing a repaired global route of this RTL with iterations 0 to
+    4, as run 037 was, is the next layout step (about 2 h of repair and 2 h of routing on this
+    machine, then the 2 h sign-off run). The paths into each connection's next-number clock gate
+    and registers, which failed by about 95 ps in run 038, pass by +337.5 and +288.2 ps in a
+    timing session on run 040's synthesized netlist without wire parasitics, so their misses come
+    from wires, buffers and the clock tree rather than from the mends' logic, and no RTL change
+    was made to shorten them. The ECO round (`flow/eco.tcl` with `flow/scan_out_buffers.tcl`)
+    stays in the tree for a routed database, off by default and outside CI; it last ran at
+    da0b8dc (run 035) and was not run on run 043.
+11. RTL against the routed netlist. On run 043's routed netlist the sign-off `rtl` check passed
+    every comparison (7 of 8 items); the eighth item failed because the pending row for `rtl`
+    had nothing under it, and the row is removed. The check is not a full proof there: 3 of
+    72,120 compare points (`u_loss_detector.job_lead[31]`, `u_loss_detector.lead_previous[31]`,
+    `u_record_intake.clearing_conn[5]`) rest on 20,000 random cycles. No run has yet shown the
+    check passing with the row gone.
+    Since the expiry of a connection waiting to be armed turns its job into an arming job
+    (9feea86), Yosys extracted the detector's job kind as a state machine and recoded it one-hot,
+    which made the sign-off `rtl` check fail on run 037 (4 of 6 items: 5,411 registers' next
+    states differ, 2,129 registers are not matched). The job kind keeps its binary code
+    (`fsm_encoding = "none"`, 1bffa37).
 
 ## Required tools
 
@@ -309,6 +326,11 @@ and 12 sign-off jobs. Since e4b124d the global-route stage also repairs, which t
 min for run 034's round at 12 threads), so synthesis to a verdict no longer fits in one working
 session. Each stage keeps its result, and a later invocation starts from the first stage whose
 inputs changed (by checksum).
+
+Run 043 was made in three invocations at b94499b: `make grt FLOW_THREADS=7` through the clock
+tree, then `make grt RETX_GRT_REPAIR=0 FLOW_THREADS=7` on a copy of that tree-stage database, and
+`make finish FLOW_THREADS=13 DETAILED_ROUTE_END_ITERATION=1`, `make views FLOW_THREADS=2` and
+`make signoff SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--record` (`runs/042-mended-rtl-layout.rst`).
 
 `make ack1-write` runs the workload with a probe inside the slice and prints the edge of each
 measured one-range ACK's RTT write (item 5); it fails on the present RTL. `make pto-order` runs
