@@ -169,6 +169,7 @@ the hand-off views above.
 The README reports the routed layouts that the flow has produced and lists
 every target against its measured figure, naming the run and commit behind
 each. None of them is signed off. The latest full sign-off run (run 043)
-has failing checks, timing, routing, DRC and LVS among them, and the latest
-layout (run 044) still breaks the kit's rules where the detailed router left
-violations, in the tops of the bank channels; each is listed in the README.
+was stopped before its verdict; timing, DRC and LVS are among its failing
+checks, and routing did not report. The latest layout (run 044) still breaks
+the kit's rules where the detailed router left violations, in the tops of the
+bank channels; each is listed in the README.

@@ -220,11 +220,10 @@ Open, in order:
    priority, the connection state read in cycle 1 and a two-stage update with a bypass. Since
    the port bound lies about 19 edges after the write, `bench_ack1_cycles` would stay over its
    goal even then, while `make ack1-write` would pass.
-6. Size. The synthesized netlist of the RTL of 1bffa37 (run 038) has 155,667 cells, buffers and
-   ties aside, against the limit of 150,000 and the planned 50,000 (run 037: 153,030; run 023:
-   155,980). The mends of this round added 2,637 of them.
-7. Idle power. On run 037 the idle window draws 59.3% of the full-load standard-cell power
-   (15.67 of 26.41 mW), against the specification's 15% (run 023: 58.0%). On run 015 about 95% of the idle figure
+6. Size. The synthesized netlist of the RTL of 32f0784 (runs 042 and 043) has 155,793 cells,
+   buffers and ties aside, against the limit of 150,000 and the planned 50,000.
+7. Idle power. On run 043 the idle window draws 60.0% of the full-load standard-cell power
+   (15.63 of 26.04 mW), against the specification's 15%. On run 015 about 95% of the idle figure
    is the core-clock distribution, which runs whatever the logic does: the trunk's cluster and
    upper buffers (8.2 mW of 16.6 mW), 3,373 clock-gate copies that stay on the trunk when closed
    (2.3 mW in themselves and 3.5 mW of trunk switching at their clock pins), and the ungated
